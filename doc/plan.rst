@@ -1,0 +1,484 @@
+==============================================
+DIFRX Digitized-IF Packet Receiver
+==============================================
+
+1 Description
+=============
+
+DIFRX receives one digitized-IF stream as DIFI (VITA 49.2) signal data
+packets from an Ethernet MAC, puts the packets back in order, conceals lost
+ones, recovers the sender's sample clock and delivers complex samples at
+15 Msps on the demodulator's 60 MHz clock. The ground-station modem carries
+two copies, one per IF stream.
+
+The block is built flat as one level, ``difrx``, in IHP SG13G2 at a 120 MHz
+core clock. It holds about 32,000 instances and nine SRAM macros. Samples
+flow from west to east: the ingress parser writes each packet's payload into
+its slot of the reorder buffer, the playout unit reads the slots in order and
+passes samples, or the concealment unit's predictions for a lost slot, into
+a sample FIFO, and the resampler draws from that FIFO and drives the output
+port. The clock-recovery loop steers the resampler's numerically controlled
+oscillator (NCO), and the register port loads gains, delay and coefficients.
+
+The fixed names are listed below. The constraints, the sign-off configuration
+and the testbench use them.
+
+.. table::
+
+   ==========================  ==================================================
+   Item                        Name
+   ==========================  ==================================================
+   Level and top module        ``difrx``
+   Clocks                      ``clk_core``, ``clk_div2``, ``clk_div4``,
+                               ``clk_mac``, ``scan_clk``
+   Modes                       ``func``, ``shift``
+   Port prefixes               ``s_axis_`` ingress, ``smp_`` sample output,
+                               ``reg_`` register port, ``scan_`` scan
+   ==========================  ==================================================
+
+2 Units
+=======
+
+The units, their clocks and their functions are listed below. Cell counts
+are taken from synthesis and recorded in the runs table.
+
+.. table::
+
+   ==================  =================  ======================================
+   Module              Clock              Function
+   ==================  =================  ======================================
+   difrx_ingress       clk_mac            AXI4-Stream receive, DIFI header
+                                          checks, payload write into its slot,
+                                          slot handover
+   difrx_rob           clk_mac write,     eight 512x32 two-port SRAMs, write
+                       clk_core read      registers, read capture registers,
+                                          pipelined 8:1 read multiplexer
+   difrx_playout       clk_core           slot table, packet acceptance,
+                                          in-order release, loss detection,
+                                          sample FIFO, recovery pair
+   difrx_conceal       clk_core           fourth-order complex delayed-LMS
+                                          predictor
+   difrx_recovery      clk_div4           PI filter, NCO word
+   difrx_resampler     clk_div2           NCO, 64-phase by 8-tap polyphase FIR,
+                                          coefficient SRAM, output gain
+   difrx_regs          clk_div4           register port, run bit, counters,
+                                          status
+   difrx_clkrst        clk_core           divider counter and gates, divider
+                                          sync, scan clock multiplexers, reset
+                                          synchronizers
+   ==================  =================  ======================================
+
+SRAMs, clock gates, clock multiplexers and synchronizers are instantiated
+only through the wrappers ``difrx_ram_2p``, ``difrx_ram_1p``,
+``difrx_clock_gate``, ``difrx_clock_mux`` and ``difrx_sync``.
+
+The sizing parameter ``TAPS_PER_CYCLE`` is the number of filter taps that the
+resampler processes in one ``clk_div2`` cycle. The output rate is 7.5 Msps for
+each tap per cycle, so 2 and 4 keep the 15 Msps rate. The predictor scales
+with it, at three real multipliers for each tap per cycle.
+
+3 Packet Format and Ingress
+===========================
+
+3.1 Packet format
+-----------------
+
+A DIFI signal data packet arrives on ``s_axis_`` as 263 words of 32 bits,
+with ``s_axis_tlast`` on the last. The words are listed below.
+
+.. table::
+
+   ======  ==================================================================
+   Word    Content
+   ======  ==================================================================
+   0       header: type [31:28] = 0x1, class ID present [27] = 1,
+           TSI [23:22] = 01 (UTC), TSF [21:20] = 10 (real-time picoseconds),
+           packet count [19:16], packet size [15:0] = 263
+   1       stream ID
+   2, 3    class ID (not checked)
+   4       integer-seconds timestamp (TSI)
+   5, 6    fractional timestamp in picoseconds (TSF), upper word first,
+           at most 999,999,999,999
+   7-262   256 samples, I in [31:16] and Q in [15:0], two's complement
+   ======  ==================================================================
+
+Bits [26:24] of the header word are not checked.
+
+3.2 Checks and slot write
+-------------------------
+
+The packet count selects the slot (0 to 15). The ingress checks each packet
+in the order below, and a packet that fails a check is consumed and dropped.
+
+.. table::
+
+   ====  ===================================================  ================
+   Step  Check                                                On failure
+   ====  ===================================================  ================
+   1     header fields as in 3.1, TSF below 10^12             ``CNT_MALFORMED``
+   2     stream ID equals ``STREAM_ID``                       ``CNT_STREAM``
+   3     the ingress owns the slot (section 6)                ``CNT_BUSY``
+   4     ``s_axis_tlast`` on word 262 and on no earlier word  ``CNT_MALFORMED``
+   ====  ===================================================  ================
+
+A packet whose count is not the previous written count plus one (modulo 16)
+is counted in ``CNT_SEQ_GAP`` and still written. Payload word i of slot s is
+written to macro s/2 at address 256 (s mod 2) + i. A packet that ends early
+or runs long leaves its slot owned by the ingress and is not handed over. A
+packet that runs long is dropped up to and including its ``s_axis_tlast``.
+
+``s_axis_tready`` is low while either reset is asserted or being released,
+and while a handover waits for its acknowledge. It is otherwise high, also
+for packets that are being dropped.
+
+4 Clocks, Resets and Modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below with their insertion targets at the slow corner.
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+.. table::
+
+   ========  ===================  ========  ===================================
+   Clock     Source               Period    Insertion delay
+   ========  ===================  ========  ===================================
+   clk_core  port, north edge     8.333 ns  2.2 to 2.7 ns
+   clk_div2  gate on clk_core     16.667    2.5 to 3.0 ns from the clk_core port
+   clk_div4  gate on clk_core     33.333    2.5 to 3.0 ns from the clk_core port
+   clk_mac   port, west edge      8.000     2.2 to 2.7 ns
+   scan_clk  port, north edge     40.000    none (shift only)
+   ========  ===================  ========  ===================================
+
+Skew within each domain is at most 0.6 ns. Registers that exchange data
+between ``clk_core`` and a divided clock differ in latency by at most
+0.5 ns.
+
+4.2 Divider and divider sync
+----------------------------
+
+A 2-bit counter clocked by ``clk_core`` enables the ``clk_div2`` gate on
+every second cycle and the ``clk_div4`` gate on every fourth. The gates are
+``sg13g2_slgcp_1`` cells on the ``clk_core`` tree, so divided edges coincide
+with ``clk_core`` rising edges and every divided high phase lasts half a
+``clk_core`` period. The counter is not reset, so the divided clocks run
+through every reset.
+
+``div_sync`` is sampled by a port register on ``clk_core``. When it is first
+sampled high at rising edge N (the register held 0 before), both divided
+clocks rise at edge N+1, and from then on ``clk_div2`` rises at N+3, N+5 and
+so on, and ``clk_div4`` at N+5, N+9 and so on. A pulse longer than one cycle
+acts once, at its first sampled edge. A pulse in phase, one whose edge N+1 is
+already a ``clk_div4`` edge, changes nothing. A pulse out of phase shortens
+one divided cycle and sets the sticky status bit ``SYNC_SLIP``. The
+neighbours that divide ``clk_core`` themselves must follow the same rule, and
+the chip must send the first pulse before ``rst_core_n`` is released and
+every later pulse in phase.
+
+4.3 Resets
+----------
+
+The resets are listed below. Each is asserted asynchronously and released
+through a two-stage synchronizer in every clock domain that it covers, since
+every clock keeps running in reset.
+
+.. table::
+
+   ==========  ======  ============================================  =========
+   Reset       Active  Clears                                        Minimum
+   ==========  ======  ============================================  =========
+   rst_core_n  low     every register on clk_core, clk_div2 and      16 clk_core
+                       clk_div4 except the divider counter; the       cycles
+                       slot link (ingress, playout, handshakes)
+   rst_mac_n   low     the slot link (ingress, playout, handshakes)  16 clk_core
+                                                                     cycles
+   ==========  ======  ============================================  =========
+
+The slot link is cleared by either reset, on both sides at once, so that
+ownership of the sixteen slots can never be split between a side that was
+reset and one that was not. After ``rst_mac_n`` alone, every slot belongs to
+the ingress, the playout waits for a first packet as after power-up, and the
+registers, counters, coefficients, loop state and predictor weights keep
+their values. The copy of ``STREAM_ID`` on ``clk_mac`` is cleared by
+``rst_core_n`` only.
+
+The minimum length covers the slowest release. Assertion takes effect at
+once, and release takes three cycles of the slowest domain, ``clk_div4``
+(100 ns), plus one cycle for the port register. 16 ``clk_core`` cycles
+(133 ns) exceeds that.
+
+While the link is in reset or being released, ``s_axis_tready`` is low.
+``reg_ack`` stays low while the register port is in reset.
+
+4.4 Modes
+---------
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1:
+every root clock multiplexer selects ``scan_clk``, the divider gates are held
+open by their test enable, and the reset synchronizers are bypassed, so every
+flop is clocked by ``scan_clk``. The block has full scan in 8 chains
+(``scan_in[7:0]`` to ``scan_out[7:0]``), stitched by location after placement,
+each within one functional clock tree where possible and with a lockup latch
+where a chain changes tree. The RTL declares the scan ports and ties
+``scan_out`` low.
+
+5 Memories
+==========
+
+The nine macros are listed below.
+
+.. table::
+
+   ==========================  ===============================  ===============
+   Instances                   Macro                            Use
+   ==========================  ===============================  ===============
+   u_rob/u_ram0 to u_ram7      RM_IHPSG13_2P_512x32_c2_bm_bist  slots 2k, 2k+1
+                                                                (port A write
+                                                                on clk_mac,
+                                                                port B read on
+                                                                clk_core)
+   u_resampler/u_coef_ram      RM_IHPSG13_1P_256x32_c2_bm_bist  coefficients
+                                                                on clk_div2
+   ==========================  ===============================  ===============
+
+``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs to 0. Every byte
+mask is all ones. Memory enables are low in shift, since
+``test_mode`` gates them.
+
+Read access of the two-port macro is 6.6 ns at the slow corner, so its read
+data is captured in flops at the ``B_DOUT`` pins with no logic between. The
+8:1 read multiplexer has three stages: capture at the pins, a 2:1 stage for
+each facing pair, and a 4:1 stage at the playout. A read issued at
+``clk_core`` edge k reaches the playout's register at edge k+3.
+
+The macros' inputs need up to 1.1 ns of hold at the slow corner and 0.45 ns
+at the fast corner on their data pins. Hold is repaired at both corners with
+a margin of 0.1 ns, and the budget allows two ``sg13g2_dlygate4sd3_1`` cells
+for each write-data bit ahead of each pair's fork.
+
+6 Slot Ownership, Playout and Recovery
+======================================
+
+6.1 Slot ownership
+------------------
+
+Each of the sixteen slots is owned by exactly one side. The ingress may write
+slot s only while it owns s. Once the last word is written, it hands s over
+to the playout with the packet's count and timestamp through a
+request/acknowledge handshake into ``clk_core``, and waits for the
+acknowledge before it hands over another slot. The playout returns a slot by
+toggling that slot's return bit, which the ingress synchronizes on
+``clk_mac``. The ingress owns s again when the synchronized toggle changes.
+
+The playout returns a slot at once, in the cycle that decides it, when:
+
+- it rejects the packet in it (early, late or wrong stream),
+- it holds the slot while the run bit is clear,
+- it restarts, for every slot that it holds,
+
+and otherwise after the last word of the slot has been read. A slot that was
+declared lost was never handed over, so it is never returned. These rules
+were checked in the protocol models of section 9.
+
+6.2 Packet acceptance
+---------------------
+
+Playout works on a sequence number n, of which the slot is n mod 16. Times
+are in picoseconds. The packet period is P = 17,066,667 ps, the half window
+W = 8,533,333 ps and the sample period Ts = 66,667 ps.
+
+A handed-over packet for slot s, with the playout at sequence c (the slot
+being played, or the first slot while waiting to start), is given the
+sequence n = c + 1 + ((s - c - 1) mod 16). Its offset from the last accepted
+packet (sequence m, timestamp TSI\ :sub:`m`, TSF\ :sub:`m`) is
+
+  D = clamp(TSI - TSI\ :sub:`m`, -4, 3) x 10^12 + (TSF - TSF\ :sub:`m`)
+
+and its error against the expected offset is E = D - (n - m) x P. The packet
+is accepted when -W < E < W, counted in ``CNT_EARLY`` when E >= W and in
+``CNT_LATE`` when E <= -W. An accepted packet's linear sender time is
+L = L\ :sub:`m` + D (64 bits, modulo 2^64), stored with its slot, and it
+becomes the last accepted packet. A packet for the slot being concealed is
+thus given the sequence 16 ahead, and a late one is rejected.
+
+The first packet handed over after a start or restart is accepted without a
+test, with L = 0, and sets c to its own sequence.
+
+Expected times are counted from the last accepted packet, not from the start,
+so rounding of P and a sender whose timestamps drift against its sample
+clock move the window by at most 17 periods of error.
+
+6.3 Playout
+-----------
+
+Local time is a 32-bit count of ``clk_core`` cycles. It is reset to
+0xFFFF_0000, so that every run passes its wrap within 546 us, and every
+comparison on it is taken modulo 2^32. Each handed-over packet's arrival
+time is its local time at handover, held with its slot.
+
+The playout states are listed below.
+
+.. table::
+
+   ========  ===============================================================
+   State     Behaviour
+   ========  ===============================================================
+   STOPPED   run bit clear; every handed-over slot is returned at once, and
+             the resampler empties the sample FIFO once it is idle
+   WAITING   run bit set; waits for a first packet, then until the local time
+             has passed its arrival time by ``DELAY`` x 120 cycles
+   PLAYING   plays sequence c and then c + 1 and so on
+   ========  ===============================================================
+
+In PLAYING, the playout decides on each sequence when the sample FIFO can take
+its first sample. A held slot is read word by word and returned after its
+last word. A slot that is not held is declared lost, counted in ``CNT_LOST``
+and filled with 256 predictions. After 17 consecutive lost slots the playout
+returns every held slot, counts ``CNT_RESTART`` and goes to WAITING. Clearing
+the run bit goes to STOPPED from any state.
+
+Every sample, received or predicted, passes through the predictor, which
+issues one sample every 6 ``clk_core`` cycles, so the playout pushes at most
+one sample every 6 cycles (20 Msps) against a draw of 15 Msps.
+
+The de-jitter delay plus the network's delay spread plus one packet period
+must stay below 16 packet periods (273 us). ``DELAY`` is limited to 204 us,
+12 periods.
+
+6.4 Sample FIFO
+---------------
+
+The FIFO holds 16 entries of a 32-bit sample and a fill flag (1 for a
+prediction). It is written on ``clk_core`` and read on ``clk_div2``, whose
+edges coincide, so its pointers cross without synchronizers and are timed at
+their true edge relation.
+
+6.5 Recovery loop
+-----------------
+
+With each accepted packet during PLAYING, the playout forms a pair in one
+``clk_core`` cycle: the packet's linear sender time L and the sender time of
+the resampler's read point,
+
+  R = L\ :sub:`p` + (i - f) x Ts + (phase x Ts) / 2^30
+
+where L\ :sub:`p` is the linear time of the slot being pushed, i the index of
+the next sample to push, f the FIFO's occupancy and phase the NCO phase
+(30 bits). The buffered sender time is B = L - R, and the loop error is
+e = sat32(B - ``DELAY`` x 10^6). The error crosses into ``clk_div4`` with a
+toggle, and the loop computes, within 6 ``clk_div4`` cycles,
+
+  p = (e x ``LOOP_KP``) >>> 16
+  I = sat32(I + ((e x ``LOOP_KI``) >>> 20))
+  word = ``NCO_NOMINAL`` + clamp(p + I, -2^20, 2^20)
+
+where ``>>>`` is an arithmetic shift. Without a pair, as for a lost or
+rejected packet, I and the word hold. At a restart I holds its value. With
+both gains 0 the word equals ``NCO_NOMINAL``.
+
+6.6 Concealment
+---------------
+
+The predictor sees every sample x(n) in stream order. Samples and
+predictions are complex with 16-bit parts, weights have 24-bit parts (two
+integer and 22 fractional bits) and the multipliers take the upper 16 bits of
+each weight (w[23:8]). With products of two's-complement integers:
+
+  p(n) = sum over k = 1..4 of w\ :sub:`k`\ (n) x(n-k)
+
+  p\ :sub:`I` = sat16((acc\ :sub:`I` + 2^13) >>> 14), likewise Q
+
+  e(n) = sat16(x(n) - p(n)) for a received sample, 0 for a predicted one
+
+  w\ :sub:`k`\ (n+1) = sat24(w\ :sub:`k`\ (n) +
+  ((e(n-1) conj(x(n-1-k))) >>> (8 + ``MU_SHIFT``)))
+
+where acc\ :sub:`I` = sum of (w\ :sub:`I` x\ :sub:`I` - w\ :sub:`Q`
+x\ :sub:`Q`), acc\ :sub:`Q` = sum of (w\ :sub:`I` x\ :sub:`Q` + w\ :sub:`Q`
+x\ :sub:`I`), and the update's real part is e\ :sub:`I` x\ :sub:`I` +
+e\ :sub:`Q` x\ :sub:`Q` and its imaginary part e\ :sub:`Q` x\ :sub:`I` -
+e\ :sub:`I` x\ :sub:`Q`. For a predicted sample x(n) = p(n). Weights and
+history start at zero after ``rst_core_n``. The update uses the error of the
+previous sample (delayed LMS), so that prediction and update of one sample can
+share the six multipliers over 6 cycles, and a prediction completes within 8
+cycles of its issue.
+
+6.7 Resampler
+-------------
+
+The NCO keeps a 30-bit phase and adds the 32-bit word (two integer and 30
+fractional bits, 1.0 = 0x4000_0000) once per output sample. The integer part
+of the sum is the number of samples (0 to 3) that are shifted from the FIFO
+into an 8-sample history h(0) (newest) to h(7), and the remainder is the new
+phase. The output is
+
+  y = sat16((sum over t = 0..7 of c(phase[29:24], t) h(t) + 2^14) >>> 15)
+
+for I and Q alike, then scaled by ``GAIN`` (four integer and 12 fractional
+bits) as sat16((y x ``GAIN`` + 2^11) >>> 12). Coefficient word
+4 x phase + j holds tap 2j in [15:0] and tap 2j+1 in [31:16].
+
+One output sample is attempted every 4 ``clk_div2`` cycles, so the rate is
+15 Msps. If the FIFO holds fewer samples than the step needs, the slot passes
+with no output and nothing changes. ``smp_valid`` is high for one cycle with
+each output, ``smp_data`` holds I in [31:16] and Q in [15:0], and
+``smp_fill`` is the fill flag of h(0).
+
+When the run bit is set, the history and phase are cleared and the first
+output is attempted once the FIFO holds at least 4 samples. When it is
+cleared, the resampler finishes the current output sample, stops and sets
+``IDLE``.
+
+7 Floorplan
+===========
+
+The core is sized at 52% utilization of cells and macros from the first
+synthesis, with an aspect ratio of at most 1.3. The eight reorder-buffer
+macros (685.5 by 219.8 um) form four facing pairs at the corners of the core,
+each pair's pin edges facing across an 80 um channel that holds the capture
+registers, write registers, hold delay cells and tie cells. The north gap
+between the pairs holds the clock root, the divider and its gates under the
+``clk_core`` pin. The south gap holds the register port and the coefficient
+macro (416.6 by 118.8 um) with its pins facing north. The middle band holds
+the ingress in the west, the playout and read multiplexer in the centre,
+recovery south of centre, concealment east of centre and the resampler at the
+east edge beside the output pins.
+
+Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5
+and TopMetal1 straps, with supply pins on TopMetal1 and Metal5 straps across
+each SRAM's supply pins. The block draws nothing on TopMetal2. Static drop
+is held to 2% on each rail.
+
+8 Timing Budgets
+================
+
+The binding paths at the slow corner with 5% OCV are listed below.
+
+.. table::
+
+   ==========================================  ================================
+   Path                                        Budget
+   ==========================================  ================================
+   ROB ``B_CLK`` to capture flop               8.08 ns after uncertainty, of
+                                               which about 7.0 ns is access
+   capture flop to playout                     two stages of 8.08 ns
+   clk_core to a divided clock, either way     one 8.333 ns period less the
+                                               latency difference
+   predictor                                   issue every 6 cycles, complete
+                                               within 8
+   recovery loop                               pair to word in 6 clk_div4
+                                               cycles
+   ingress input and ready output              3.6 ns outside, 4.1 ns inside
+   sample output                               7.5 ns outside
+   register port                               11.7 ns outside
+   ==========================================  ================================
+
+9 Verification
+==============
+
+A bit-exact reference model in model/ writes the testbench's input and
+expected vectors. The self-checking testbench in tb/ is written from this
+specification and from doc/interface.rst. The slot-ownership rules of
+section 6.1 are model-checked in Murphi (``make model``).
