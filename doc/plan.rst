@@ -370,8 +370,8 @@ the next sample to push, f the FIFO's occupancy and phase the NCO phase
 e = sat32(B - ``DELAY`` x 10^6). The error crosses into ``clk_div4`` with a
 toggle, and the loop computes, within 6 ``clk_div4`` cycles,
 
-  p = (e x ``LOOP_KP``) >>> 16
-  I = sat32(I + ((e x ``LOOP_KI``) >>> 20))
+  p = (e x ``LOOP_KP``) >>> 8
+  I = sat32(I + ((e x ``LOOP_KI``) >>> 16))
   word = ``NCO_NOMINAL`` + clamp(p + I, -2^20, 2^20)
 
 where ``>>>`` is an arithmetic shift. Without a pair, as for a lost or

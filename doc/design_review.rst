@@ -1,0 +1,136 @@
+======================
+DIFRX Design Review
+======================
+
+1 Findings
+==========
+
+The architecture plan was reviewed against the requirements before design
+work began, and again by a second reading of the plan. Each finding below
+was shown with a concrete failing case. The fix is now part of the
+specification (doc/plan.rst), and the last column names the testbench run
+or layout run that covers it. Run names are the testbench's ``+test=``
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A loop that compares each timestamp with its arrival time alone never
+       sees the NCO word. With the sender 20 ppm fast the error ramps, the
+       integrator follows it without end and the buffer drifts until slots
+       are lost.
+     - high
+     - The loop error is the buffered sender time (new packet against the
+       resampler's read point) less the de-jitter delay (plan 6.5).
+     - ppm_fast, ppm_slow
+   * - R2
+     - A predictor that takes exactly 8 cycles a sample runs at 15.000 Msps
+       and falls behind a sender 20 ppm fast.
+     - high
+     - Delayed LMS on six multipliers, one sample issued every 6 cycles and
+       completed within 8 (plan 6.6).
+     - ppm_fast, loss; predictor schedule in the runs record
+   * - R3
+     - Divider flops tapped early on the clk_core tree miss the insertion
+       window by 1.3 ns and put 1.5 ns of skew on the div_sync register.
+     - high
+     - Divided clocks come from clock gates on the clk_core tree, enabled by
+       an ordinary counter sink (plan 4.2).
+     - clock report on the routed layout (not run yet)
+   * - R4
+     - A divider stopped by reset until the first div_sync stays stopped
+       when the pulse comes during the synchronizer's release.
+     - high
+     - The divider is never reset, every div_sync loads phase 0 and a pulse
+       out of phase sets SYNC_SLIP (plan 4.2).
+     - divsync, resets
+   * - R5
+     - Coefficients could only be loaded with the resampler stopped, and
+       nothing stopped it, so a live stream locked software out.
+     - high
+     - A run bit starts and stops playout and resampler, and the
+       coefficient arbiter in clk_div2 performs an access only when idle
+       (interface 3).
+     - coef
+   * - R6
+     - Returning a slot after concealing it handed a full, unread slot back
+       to the ingress when a packet 16 counts later had arrived meanwhile.
+     - medium
+     - Only handed-over slots are returned, and the delay is limited to 12
+       periods (plan 6.1, 6.3).
+     - slot-link model, loss
+   * - R7
+     - Acceptance by exact expected timestamp dropped one or two packets in
+       three, and the second boundary, the local-time wrap and a sender time
+       step were not handled.
+     - medium
+     - Linear sender times, a half-period window, modulo-2^32 local time,
+       loop error restarted at each restart (plan 6.2, 6.3).
+     - boundary, timestep
+   * - R8
+     - Three or four taps a cycle cannot be fed from a coefficient SRAM
+       that gives one word a cycle.
+     - medium
+     - Above two taps a cycle the next sample's words are fetched ahead into
+       a register bank (plan 6.7).
+     - workload at the chosen TAPS_PER_CYCLE
+   * - R9
+     - SRAM hold was budgeted at the address pins' small slews. The data
+       pins need up to 1.1 ns at the slow corner, and a one-corner repair
+       leaves hundreds of endpoints short.
+     - medium
+     - 1.1 ns slow and 0.45 ns fast, repaired at both corners with 0.1 ns
+       margin (plan 5).
+     - sign-off hold at both corners (not run yet)
+   * - S1
+     - A late packet written into a lost slot and then rejected was never
+       read, so its slot was never returned. After a sender time step all
+       16 slots leaked and the stream stayed dead.
+     - high
+     - A rejected packet's slot is returned at once (plan 6.1), and the
+       slot-link model includes rejection and restart.
+     - slot-link model, loss, timestep
+   * - S2
+     - Expected times counted from a start reference drift by 0.33 ps a
+       packet and leave the window after 437 s on a perfect link, and after
+       85 s with a 0.1 ppm timestamp offset.
+     - high
+     - Expected times are counted from the last accepted packet (plan 6.2).
+     - boundary; model self-check on the window edges
+   * - S3
+     - The clk_core edge on which divided clocks rise after div_sync was
+       not stated, so a neighbour could divide one cycle out of phase.
+     - high
+     - Both divided clocks rise at edge N+1 after div_sync is sampled at
+       edge N (plan 4.2), and the integration notes state the rule.
+     - divsync
+   * - S4
+     - A reset of one domain alone left ingress and playout disagreeing on
+       slot ownership, so packets were dropped for good or a slot was
+       overwritten during its read.
+     - high
+     - Either reset clears the slot link on both sides, and s_axis_tready
+       stays low until both sides are out of reset (plan 4.3).
+     - slot-link model, resets
+   * - S5
+     - Rejected packets still gave recovery pairs, so a sender time step
+       drove the integrator to full scale before the restart.
+     - medium
+     - A pair is formed only for an accepted packet during playout
+       (plan 6.5).
+     - timestep
+   * - S6
+     - With the run bit clear the ingress kept filling slots, so setting the
+       bit played stale samples and then rejected current packets.
+     - medium
+     - With the run bit clear every handed-over slot is returned at once,
+       and the de-jitter wait starts at the first packet after the bit is
+       set (plan 6.3).
+     - coef, resets
