@@ -74,8 +74,12 @@ only through the wrappers ``difrx_ram_2p``, ``difrx_ram_1p``,
 
 The sizing parameter ``TAPS_PER_CYCLE`` is the number of filter taps that the
 resampler processes in one ``clk_div2`` cycle. The output rate is 7.5 Msps for
-each tap per cycle, so 2 and 4 keep the 15 Msps rate. The predictor scales
-with it, at three real multipliers for each tap per cycle.
+each tap per cycle, so 2 and 4 keep the 15 Msps rate. The predictor has three
+real multipliers for each tap per cycle. The resampler is built for 2 and 4
+and the predictor for 2 only, because at 12 multipliers an issue every 3
+cycles cannot close the recursion from one prediction to the next through
+registered multipliers. The block is built at 2, since the first synthesis
+at 2 already lies above the planned size (runs table).
 
 3 Packet Format and Ingress
 ===========================
@@ -313,10 +317,12 @@ clock move the window by at most 17 periods of error.
 6.3 Playout
 -----------
 
-Local time is a 32-bit count of ``clk_core`` cycles. It is reset to
-0xFFFF_0000, so that every run passes its wrap within 546 us, and every
-comparison on it is taken modulo 2^32. Each handed-over packet's arrival
-time is its local time at handover, held with its slot.
+Local time is a 32-bit count of ``clk_core`` cycles. It is held at
+0xFFFF_0000 while the playout is STOPPED, so that every run passes its wrap
+within 546 us of setting the run bit, and every comparison on it is taken
+modulo 2^32. The arrival time of the first packet after a start or restart
+is its local time at handover. It is the only arrival time that the
+playout compares, so it is the only one kept.
 
 The playout states are listed below.
 
@@ -335,8 +341,10 @@ The playout states are listed below.
 In PLAYING, the playout decides on each sequence when the sample FIFO can take
 its first sample. A held slot is read word by word and returned after its
 last word. A slot that is not held is declared lost, counted in ``CNT_LOST``
-and filled with 256 predictions. After 17 consecutive lost slots the playout
-returns every held slot, counts ``CNT_RESTART`` and goes to WAITING. Clearing
+and filled with 256 predictions, and its linear time is taken as the
+previous slot's plus P. The 17th consecutive lost slot is counted but not
+filled: the playout returns every held slot, counts ``CNT_RESTART`` and goes
+to WAITING. Clearing
 the run bit goes to STOPPED from any state.
 
 Every sample, received or predicted, passes through the predictor, which
