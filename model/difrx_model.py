@@ -510,6 +510,8 @@ class Timeline:
 
         if self.current is None:
             self.decide(now)
+            if self.current is None:
+                return
         self.fifo += 1
         self.index += 1
         self.last_push = cycle
@@ -530,6 +532,9 @@ class Timeline:
                             "payload": None}
             self.pushed = (self.pushed + PERIOD_PS) & MASK64
             self.count(now, "CNT_LOST")
+            if self.lost_run + 1 == LOST_LIMIT:
+                self.restart(now)
+                return
         self.current["turn"] = now
         self.turns.append(self.current)
         self.index = 0
@@ -542,15 +547,18 @@ class Timeline:
             self.lost_run += 1
         self.current = None
         self.sequence += 1
-        if self.lost_run == LOST_LIMIT:
-            for slot in list(self.held):
-                self.give_back(now, slot)
-            self.held.clear()
-            self.lost_run = 0
-            self.playing = False
-            self.first = True
-            self.restarts.append(now)
-            self.count(now, "CNT_RESTART")
+
+    def restart(self, now):
+        """The 17th lost slot in a row: counted, not filled, and the playout waits anew."""
+        for slot in list(self.held):
+            self.give_back(now, slot)
+        self.held.clear()
+        self.current = None
+        self.lost_run = 0
+        self.playing = False
+        self.first = True
+        self.restarts.append(now)
+        self.count(now, "CNT_RESTART")
 
     # resampler consumption
 

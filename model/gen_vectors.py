@@ -222,7 +222,7 @@ def timestep():
     total = 60
     step = 21
     case = Case("timestep", {"delay": 44, "nco_nominal": 0x4012_3457},
-                expect(accept=40, lost=17, early=20, restart=1))
+                expect(accept=41, lost=17, early=19, restart=1))
     payloads = tone_stream(total, seed=6)
     for index in range(total):
         shift = 1 if index >= step else 0
