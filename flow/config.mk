@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# config.mk  Layout settings for difrx
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Design and kit
+# =============================================================================
+
+export DESIGN_NAME      = difrx
+export PLATFORM         = ihp-sg13g2
+export NUM_CORES        = 8
+
+# The cells' views are the flow platform's, as sign-off reads them. The
+# SRAMs come from the kit.
+PDK_ROOT               ?= /opt/pdk
+FLOW_HOME              ?= /opt/orfs/flow
+PLATFORM_DIR            = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR                = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ROB_MACRO        = RM_IHPSG13_2P_512x32_c2_bm_bist
+export COEF_MACRO       = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export TECH_LEF         = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF           = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS  = $(SRAM_DIR)/lef/$(ROB_MACRO).lef \
+                          $(SRAM_DIR)/lef/$(COEF_MACRO).lef
+export SLOW_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $(SRAM_DIR)/lib/$(ROB_MACRO)_slow_1p08V_125C.lib \
+                          $(SRAM_DIR)/lib/$(COEF_MACRO)_slow_1p08V_125C.lib
+export FAST_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $(SRAM_DIR)/lib/$(ROB_MACRO)_fast_1p32V_m55C.lib \
+                          $(SRAM_DIR)/lib/$(COEF_MACRO)_fast_1p32V_m55C.lib
+export LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+export PLACE_SITE       = CoreSite
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_MAX  = 1.3
+export CORE_MARGIN      = 15
+export MAKE_TRACKS      = flow/tracks.tcl
+
+# Macro channel between the two macros of a pair, and halos
+export MACRO_CHANNEL    = 80
+export MACRO_PLACE_HALO = 10 5
+
+# Room for the south pins on each side of the coefficient macro
+export IO_SOUTH_ROOM    = 120
+export IO_PLACER_H      = Metal3
+export IO_PLACER_V      = Metal2
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+export PDN_TCL          = flow/pdn.tcl
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+export SCAN_CELL_MAP    = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                          sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY    = 0.60
+export GPL_TIMING_DRIVEN = 1
+export TIE_SEPARATION   = 5

@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# load.tcl  Technology, cells and macros for every layout step
+# -----------------------------------------------------------------------------
+
+set_thread_count $::env(NUM_CORES)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
