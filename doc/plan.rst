@@ -347,6 +347,9 @@ filled: the playout returns every held slot, counts ``CNT_RESTART`` and goes
 to WAITING. Clearing
 the run bit goes to STOPPED from any state.
 
+A sequence decision waits while a handed-over packet is being decided, and
+no reorder-buffer read is issued in the cycle in which the playout stops.
+
 Every sample, received or predicted, passes through the predictor, which
 issues one sample every 6 ``clk_core`` cycles, so the playout pushes at most
 one sample every 6 cycles (20 Msps) against a draw of 15 Msps.
@@ -490,3 +493,100 @@ A bit-exact reference model in model/ writes the testbench's input and
 expected vectors. The self-checking testbench in tb/ is written from this
 specification and from doc/interface.rst. The slot-ownership rules of
 section 6.1 are model-checked in Murphi (``make model``).
+
+9.1 Protocol models
+-------------------
+
+The slot link of section 6.1 is checked by two Murphi models in
+model/murphi. ``make model`` builds each with Rumur and runs it on four
+threads within 5 minutes, and it requires every seeded fault of the script to
+be caught by its property. It runs outside CI.
+
+``slot_link.m`` describes the link at message level with three slots,
+sequence numbers modulo 6 and two words per slot. The ingress keeps an owned
+bit for each slot, writes a packet word by word, can end it early or let it
+run long, hands the slot over through a one-deep request channel and waits
+for the acknowledge. The playout holds each slot as EMPTY, HELD or READING,
+runs the states of section 6.3, declares a slot lost at its turn when it is
+not held, restarts at the fourth consecutive loss and returns every held slot
+when the run bit clears. Packets arrive for any slot at any time, late ones
+and duplicates included. A packet carries the sender's sequence number in
+place of its timestamp and is accepted when that number equals its sequence n
+of section 6.2, so early and late rejections are one case. ``rst_core_n`` and
+``rst_mac_n`` are asserted and released independently. Either clears both
+sides of the link and every toggle in flight, and each side leaves reset on
+its own. A toggle reaches its receiver after any delay.
+
+``playout_pipe.m`` describes difrx_playout and the read control of the
+reorder buffer cycle by cycle, with two slots and two words per slot, against
+the same ingress. It keeps the five-stage packet pipeline, whose first stage
+takes the sequence number from c and whose fifth decides, and the stages from
+``rd_en`` to ``rd_valid``. FIFO room, predictor backpressure, the recovery
+pair's hold, the end of the start delay and the run bit are free in every
+cycle.
+
+The properties are listed below.
+
+.. table::
+
+   ==============  ==========================================================
+   Property        Check
+   ==============  ==========================================================
+   ownership       every slot is with exactly one of the ingress, the
+                   handover, the playout and its return
+   write           the ingress writes only a slot that it alone owns
+   read            every macro read is of a slot that the ingress does not
+                   own
+   data            a played slot holds the packet accepted for it
+   order           the slot played at sequence c was accepted for c, and a
+                   held slot waits at most one window ahead of c
+   messages        an acknowledge, return or handover that the receiving
+                   state does not expect is an error
+   liveness        from every state, without a further reset or run write,
+                   every slot returns to the ingress and, with the run bit
+                   set, the playout reads a slot again
+   deadlock        no state has only stuttering steps
+   ==============  ==========================================================
+
+The runs are listed below. The script runs the smaller size of each, and the
+larger ones were run once by hand. No run found an error in the present RTL.
+
+.. table::
+
+   ==================  =====  ==========  ========
+   Model               Slots  States      Time
+   ==================  =====  ==========  ========
+   slot_link.m         3      849,912     10 s
+   slot_link.m         4      14,253,848  241 s
+   playout_pipe.m      2      967,816     23 s
+   playout_pipe.m      3      22,993,760  678 s
+   ==================  =====  ==========  ========
+
+The models settled the rules below.
+
+- The ingress gives up a slot when it raises the request. A packet that is
+  returned at once toggles its return in the cycle of its acknowledge, and
+  the two cross in separate synchronizers, so the return can arrive first.
+- The current sequence c is the one last decided. A packet for c + 1 handed
+  over before that decision is accepted for c + 1, and one for the slot of c
+  after its last word is read is taken as c + 16.
+- A sequence decision waits while a handed-over packet is being decided.
+  Without this stall a packet for c + 1 takes its sequence, c + 1 is declared
+  lost, and the packet is then accepted for a sequence already passed and
+  played 16 sequences later.
+- A packet decided in the cycle in which the run bit clears is returned with
+  the held slots, so that no slot stays held in STOPPED.
+- No read is issued in the cycle in which the playout stops. The first RTL
+  did issue one, with ``rd_slot`` still naming an earlier slot that the
+  ingress could own, and was corrected.
+- The ingress may take packets once its own side of the link leaves reset.
+  A handover made while the playout's side is in reset waits in its
+  synchronizer and is taken after release.
+
+Timestamps and the arithmetic of D, E and L, local time and the start delay,
+the counters and event toggles, concealment, the sample FIFO, recovery and
+the resampler are not modelled. Slot contents are reduced to the packet's
+identity. The ``clk_mac`` side has no cycle timing, metastability appears
+only as delay, and the run bit may change in any cycle, faster than the
+register port allows. A fault that needs more slots than the runs above is
+not covered.

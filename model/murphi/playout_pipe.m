@@ -7,8 +7,8 @@
 -- The ingress is kept at message level, as in slot_link.m.
 
 const
-  SLOTS      : 3;
-  SEQS       : 6;           -- sequence numbers kept modulo twice SLOTS
+  SLOTS      : 2;
+  SEQS       : 4;           -- sequence numbers kept modulo twice SLOTS
   WORDS      : 2;           -- words per slot, 256 in the design
   LOST_LIMIT : SLOTS;       -- lost_run value that restarts, 16 in the design
   STAGES     : 5;           -- packet_stage[4:0]
@@ -83,7 +83,6 @@ var
   rd_en         : boolean;
   rd_slot       : slot_t;
   sample_valid  : boolean;
-  sample_data   : seq_t;
 
   rob_stage     : rob_t;
   rob_slot      : slot_t;
@@ -173,7 +172,6 @@ begin
   rd_en := false;
   rd_slot := 0;
   sample_valid := false;
-  undefine sample_data;
   rob_stage := 0;
   undefine rob_slot;
   undefine rob_data;
@@ -298,7 +296,7 @@ ruleset sample : boolean; hold : boolean; wait_done : boolean;
         room : boolean; ready : boolean do
 rule "clk_core edge"
   !playout_reset
-  -- inputs that the cycle cannot see are fixed, to keep one rule per outcome
+  -- inputs that cannot matter in this cycle are held low, one rule per outcome
   & (sample -> link_sync != req_toggle)
   & (hold -> link_sync != ack_toggle & packet_stage = 0)
   & (wait_done -> play_state = WAITING & first_seen)
@@ -405,16 +403,14 @@ begin
   -- sample register
   if stop_now then
     sample_valid := false;
-    undefine sample_data;
   elsif take_sample then
-    s := rd_slot;
-    assert held[s] & rob_slot = s & rob_data = accepted[s]
+    assert !isundefined(current_seq) & held[current_seq % SLOTS]
+      & rob_slot = current_seq % SLOTS
+      & !isundefined(rob_data) & rob_data = accepted[current_seq % SLOTS]
       "sample taken from a slot other than the accepted packet";
     sample_valid := true;
-    sample_data := rob_data;
   elsif issue_taken & issue_real then
     sample_valid := false;
-    undefine sample_data;
   end;
 
   -- reorder buffer read control and macro access
@@ -447,8 +443,7 @@ begin
     link_sync := req_toggle;
   end;
 
-  -- handover pipeline
-  -- sequence number from the current one, before this edge changes it
+  -- packet sequence, taken before this edge changes the current one
   if packet_stage = 1 then
     if isundefined(current_seq) then
       undefine packet_seq;
@@ -521,7 +516,6 @@ begin
     end;
   end;
 
-  -- slot read
   -- No read is issued in the cycle that stops. rd_slot is not loaded in that
   -- cycle and still names an earlier slot, which the ingress may own by now.
   rd_en := read_request & (!stop_now | FAULT = FAULT_STOP_CYCLE_READ);
@@ -599,6 +593,10 @@ cover "run cleared with a packet in flight"
 cover "restart with a slot held"
   play_state = PLAYING & source = SOURCE_NONE & lost_run = LOST_LIMIT
   & exists s : slot_t do held[s] end;
+
+cover "stop in a cycle that would issue a read"
+  !run_core & play_state = PLAYING & source = SOURCE_READ & read_count != WORDS
+  & !read_pending & !sample_valid;
 
 cover "last word in the cycle that stops"
   !run_core & play_state = PLAYING & rob_stage = 4 & read_pending

@@ -21,6 +21,10 @@ const
   FAULT_STOP_KEEPS     : 5;   -- the slot being played is kept in STOPPED
   FAULT_EARLY_RETURN   : 6;   -- the slot is returned before its last read
   FAULT_STOP_IGNORES   : 7;   -- handovers wait while the run bit is clear
+  FAULT_SYNC_KEPT      : 8;   -- a return in flight survives the link reset
+  FAULT_WRONG_ADDRESS  : 9;   -- payload lands in the neighbouring slot
+  FAULT_SKIP_GAP       : 10;  -- a missing slot is skipped, not concealed
+  FAULT_ACK_ON_STOP    : 11;  -- stopping also flips the acknowledge
 
 type
   slot_t   : 0..SLOTS-1;
@@ -86,7 +90,7 @@ var
 
 function handover_pending(s : slot_t) : boolean;
 begin
-  return req_toggle != req_seen & hand_slot = s;
+  return req_toggle != req_seen & !isundefined(hand_slot) & hand_slot = s;
 end;
 
 function return_pending(s : slot_t) : boolean;
@@ -138,11 +142,19 @@ begin
 end;
 
 procedure clear_ingress();
+var
+  stale : array [slot_t] of boolean;
 begin
+  for s : slot_t do
+    stale[s] := false;
+    if FAULT = FAULT_SYNC_KEPT & !ingress_reset then
+      stale[s] := return_pending(s);
+    end;
+  end;
   ingress_reset := true;
   for s : slot_t do
     owned[s] := true;
-    ret_seen[s] := false;
+    ret_seen[s] := stale[s];
     undefine mem[s];
   end;
   ingress := W_IDLE;
@@ -188,6 +200,7 @@ end;
 
 startstate "power-up"
 begin
+  ingress_reset := true;
   core_reset := true;
   mac_reset := false;
   run := false;
@@ -273,17 +286,22 @@ end;
 
 rule "payload word written" !ingress_reset & ingress = W_WRITE ==>
 var
-  s : slot_t;
+  s      : slot_t;
+  target : slot_t;
 begin
   s := write_slot;
   assert owned[s] & owners(s) = 1 "ingress writes a slot it does not own alone";
   assert holding[s] = EMPTY "ingress writes a slot the playout holds";
+  target := s;
+  if FAULT = FAULT_WRONG_ADDRESS then
+    target := (s + 1) % SLOTS;
+  end;
   if write_word = WORDS - 1 then
-    mem[s] := write_seq;
+    mem[target] := write_seq;
     ingress := W_TLAST;
     undefine write_word;
   else
-    mem[s] := PARTIAL;
+    mem[target] := PARTIAL;
     write_word := write_word + 1;
   end;
 end;
@@ -366,6 +384,9 @@ end;
 rule "playout sees run cleared" !playout_reset & !run & playout != STOPPED ==>
 begin
   return_held(FAULT = FAULT_STOP_KEEPS);
+  if FAULT = FAULT_ACK_ON_STOP then
+    ack_toggle := !ack_toggle;
+  end;
   playout := STOPPED;
   leave_playing();
 end;
@@ -424,6 +445,9 @@ var
 begin
   cur := (cur + 1) % SEQS;
   s := cur % SLOTS;
+  if FAULT = FAULT_SKIP_GAP & holding[s] != HELD & holding[(cur + 1) % SLOTS] = HELD then
+    s := (cur + 1) % SLOTS;
+  end;
   if holding[s] = HELD then
     assert accepted[s] = cur "slot played out of sequence order";
     holding[s] := READING;
@@ -451,6 +475,9 @@ end;
 
 invariant "one owner per slot"
   forall s : slot_t do owners(s) = 1 end;
+
+invariant "a handover carries its slot"
+  req_toggle != req_seen -> !isundefined(hand_slot);
 
 invariant "only the current slot is read"
   forall s : slot_t do
@@ -503,6 +530,12 @@ cover "duplicate of a held packet handed over after its return"
 cover "restart while a slot is held"
   playout = PLAYING & phase = DONE & losses = LOSS_LIMIT - 1
   & exists s : slot_t do holding[s] = HELD & s != (cur + 1) % SLOTS end;
+
+cover "both resets asserted together"
+  core_reset & mac_reset;
+
+cover "rst_mac_n alone with the run bit kept"
+  mac_reset & !core_reset & run;
 
 cover "handover in flight into the playout's reset"
   playout_reset & !ingress_reset & req_toggle != req_seen;
