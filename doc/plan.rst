@@ -131,8 +131,9 @@ written to macro s/2 at address 256 (s mod 2) + i. A packet that ends early
 or runs long leaves its slot owned by the ingress and is not handed over. A
 packet that runs long is dropped up to and including its ``s_axis_tlast``.
 
-``s_axis_tready`` is low while either reset is asserted or being released,
-and while a handover waits for its acknowledge. It is otherwise high, also
+``s_axis_tready`` is low while either reset is asserted, until the slot link
+has left reset on the ``clk_mac`` side, and while a handover waits for its
+acknowledge. It is otherwise high, also
 for packets that are being dropped.
 
 4 Clocks, Resets and Modes
