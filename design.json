@@ -30,8 +30,11 @@
     "files": ["tb/difrx_tb.sv"],
     "inc": [],
     "data": ["tb/vectors"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reorder", "+test=loss", "+test=faults", "+test=boundary",
+                 "+test=timestep", "+test=ppm_fast", "+test=ppm_slow", "+test=coef", "+test=divsync",
+                 "+test=resets", "+test=ingress"]
   },
   "spec": "doc/plan.rst",
   "model": "model/difrx_model.py",
