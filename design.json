@@ -21,7 +21,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
     {"port": "clk_mac", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_mac_n", "active": "low", "sync": false}],
