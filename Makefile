@@ -19,6 +19,7 @@ FLOW_BUILD     ?= build/flow
 RTL_SOURCES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export SDC_FILE      = constraints/func.sdc
+export SHIFT_SDC_FILE = constraints/shift.sdc
 export SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export FLOW_RESULTS  = $(FLOW_BUILD)/results
 export FLOW_REPORTS  = $(FLOW_BUILD)/reports
@@ -27,6 +28,18 @@ FLOW_LOGS            = $(FLOW_BUILD)/logs
 FLOORPLAN_DEF  = $(FLOW_RESULTS)/floorplan.def
 PLACED_DEF     = $(FLOW_RESULTS)/placed.def
 PLACED_IMAGE   = $(FLOW_RESULTS)/placed.png
+STITCHED_DB    = $(FLOW_RESULTS)/stitched.odb
+CTS_DB         = $(FLOW_RESULTS)/cts.odb
+POST_CTS_DB    = $(FLOW_RESULTS)/post_cts.odb
+SHIFT_HOLD_DB  = $(FLOW_RESULTS)/shift_hold.odb
+GLOBAL_DB      = $(FLOW_RESULTS)/global_route.odb
+ROUTED_DB      = $(FLOW_RESULTS)/route.odb
+FINAL_DEF      = $(FLOW_RESULTS)/final.def
+FINAL_SPEF     = $(FLOW_RESULTS)/final.spef
+FINAL_GDS      = $(FLOW_RESULTS)/final.gds
+ROUTED_IMAGE   = $(FLOW_RESULTS)/final.png
+
+include tools/equiv.mk
 
 # =============================================================================
 # Synthesis
@@ -63,6 +76,50 @@ $(PLACED_IMAGE): $(PLACED_DEF) flow/image.py
 	mkdir -p $(FLOW_LOGS)
 	DEF_FILE=$< IMAGE_FILE=$@ klayout -zz -r flow/image.py > $(FLOW_LOGS)/image.log 2>&1
 
+# Each later stage starts from the database of the one before, so a change
+# reruns the flow from the stage that it touches.
+TIMING_SCRIPTS = flow/load_corners.tcl flow/timing_report.tcl flow/supply_check.tcl flow/config.mk
+
+.PHONY: stitch cts route final gds
+stitch: $(STITCHED_DB)
+cts:    $(POST_CTS_DB)
+route:  $(ROUTED_DB)
+final:  $(FINAL_DEF)
+gds:    $(FINAL_GDS) $(ROUTED_IMAGE)
+
+$(STITCHED_DB): $(PLACED_DEF) flow/scan_stitch.tcl $(PLACE_SCRIPTS)
+	$(call layout,flow/scan_stitch.tcl,$(FLOW_LOGS)/scan_stitch.log)
+
+$(CTS_DB): $(STITCHED_DB) flow/cts.tcl $(TIMING_SCRIPTS)
+	$(call layout,flow/cts.tcl,$(FLOW_LOGS)/cts.log)
+
+$(POST_CTS_DB): $(CTS_DB) flow/post_cts.tcl $(TIMING_SCRIPTS)
+	$(call layout,flow/post_cts.tcl,$(FLOW_LOGS)/post_cts.log)
+
+$(GLOBAL_DB): $(POST_CTS_DB) flow/global_route.tcl $(TIMING_SCRIPTS)
+	$(call layout,flow/global_route.tcl,$(FLOW_LOGS)/global_route.log)
+
+$(SHIFT_HOLD_DB): $(GLOBAL_DB) $(SHIFT_SDC_FILE) flow/shift_hold.tcl $(TIMING_SCRIPTS)
+	$(call layout,flow/shift_hold.tcl,$(FLOW_LOGS)/shift_hold.log)
+
+$(ROUTED_DB): $(SHIFT_HOLD_DB) flow/detailed_route.tcl $(TIMING_SCRIPTS)
+	$(call layout,flow/detailed_route.tcl,$(FLOW_LOGS)/detailed_route.log)
+
+$(FINAL_DEF): $(ROUTED_DB) flow/final.tcl $(TIMING_SCRIPTS)
+	$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log)
+
+# The GDS takes the standard cells' and the SRAMs' layouts from the kit.
+CELL_GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                 $(SRAM_DIR)/gds/$(ROB_MACRO).gds $(SRAM_DIR)/gds/$(COEF_MACRO).gds
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	DEF_FILE=$< GDS_FILE=$@ GDS_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	CELL_GDS_FILES="$(CELL_GDS_FILES)" klayout -zz -r flow/gds.py > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/gds.log; exit 1; }
+
+$(ROUTED_IMAGE): $(FINAL_GDS) flow/routed_image.py
+	GDS_FILE=$< IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
+
 # =============================================================================
 # Checks
 # =============================================================================
@@ -78,6 +135,51 @@ check-floorplan-cases:
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+
+# Layout checks of the routed block
+UTILIZATION_MAX = 65
+LAYOUT_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+.PHONY: clock-report check-utilization check-topmetal2 check-layout layout-cases
+
+clock-report: $(FINAL_DEF)
+	CLOCK_CORNER=fast CLOCK_REPORT=$(FLOW_REPORTS)/clock_fast.rpt DEF_FILE=$(FINAL_DEF) \
+	  SPEF_FILE=$(FINAL_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_fast.log 2>&1
+	CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_REPORTS)/clock_slow.rpt DEF_FILE=$(FINAL_DEF) \
+	  SPEF_FILE=$(FINAL_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_slow.log 2>&1 \
+	  || { cat $(FLOW_REPORTS)/clock_slow.rpt; exit 1; }
+	cat $(FLOW_REPORTS)/clock_slow.rpt
+
+check-utilization: $(FINAL_DEF)
+	$(PYTHON) scripts/check_utilization.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+	  --max-pct $(UTILIZATION_MAX)
+
+check-topmetal2: $(FINAL_GDS)
+	$(PYTHON) scripts/check_topmetal2.py $(FINAL_GDS)
+
+check-layout: clock-report check-utilization check-topmetal2
+
+# Bad inputs that the layout checks must stop. The clock case builds the
+# trees again, without delay lines, from this build's stitched layout.
+LAYOUT_CASES = $(FLOW_BUILD)/layout-cases
+CLOCK_CASE   = $(LAYOUT_CASES)/no_delay_line
+
+layout-cases: $(STITCHED_DB)
+	rm -rf $(LAYOUT_CASES)
+	mkdir -p $(CLOCK_CASE)/results
+	cp $(STITCHED_DB) $(CLOCK_CASE)/results/
+	$(MAKE) --no-print-directory -f Makefile -f tests/cases/clock/no_delay_line.mk final \
+	  FLOW_BUILD=$(CLOCK_CASE) -o $(CLOCK_CASE)/results/stitched.odb > $(CLOCK_CASE).build.log 2>&1
+	$(call expect_failure,$(CLOCK_CASE).log,outside 2.2 to 2.7, \
+	  $(MAKE) --no-print-directory clock-report FLOW_BUILD=$(CLOCK_CASE) \
+	    -o $(CLOCK_CASE)/results/final.def)
+	$(PYTHON) tests/cases/gds/topmetal2_strap.py $(LAYOUT_CASES)/topmetal2_strap.gds
+	$(call expect_failure,$(LAYOUT_CASES)/topmetal2.log,shapes on TopMetal2, \
+	  $(PYTHON) scripts/check_topmetal2.py $(LAYOUT_CASES)/topmetal2_strap.gds)
+	$(call expect_failure,$(LAYOUT_CASES)/utilization.log,is over, \
+	  $(PYTHON) scripts/check_utilization.py --def tests/cases/utilization/overfull.def \
+	    --lef $(LAYOUT_LEFS) --max-pct $(UTILIZATION_MAX))
+	@echo "layout cases: every bad input was stopped for its own reason"
 
 # Bad inputs in tests/cases that the flow's own checks must stop, each for
 # its own reason
@@ -122,7 +224,29 @@ flow-cases: $(SYNTH_NETLIST)
 
 ci-place: check-floorplan-cases flow-cases check-floorplan early
 
-ci: ci-place
+ci: ci-function ci-place equiv equiv-cases model-check
+
+# Lock, design, bench and mutants of the sign-off command, in a folder of
+# their own so that a whole sign-off run elsewhere keeps its reports
+.PHONY: ci-function
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants \
+	  --out build/signoff/ci-function
+
+# =============================================================================
+# Reference model and protocol models
+# =============================================================================
+
+.PHONY: vectors model-check model
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+model:
+	bash model/murphi/run_models.sh
 
 # =============================================================================
 # Housekeeping
@@ -135,4 +259,4 @@ layout-script:
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(LAYOUT_CASES)

@@ -73,3 +73,48 @@ export SCAN_CELL_MAP    = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_s
 export PLACE_DENSITY    = 0.60
 export GPL_TIMING_DRIVEN = 1
 export TIE_SEPARATION   = 5
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+
+# Mean insertion delays at the slow corner that the delay lines aim at, on
+# placement estimates. These read 0.12 to 0.28 ns above the extracted
+# routes, so the aims lie that much above the latencies wanted after
+# routing, about 2.5 ns. The divided clocks arrive later than clk_core by
+# the offset, which keeps the coefficient SRAM's clock pin, served 0.22 ns
+# ahead of its registers, above 2.5 ns.
+export CTS_CLUSTER_SIZE      = 8
+export CTS_MAX_SKEW          = 0.30
+export CLOCK_ROOT_DEPTH      = 20
+export CLOCK_PORT_BUFFER     = sg13g2_buf_4
+export SCAN_CLOCK_BUFFER     = sg13g2_buf_8
+export CLOCK_CORE_LATENCY    = 2.75
+export CLOCK_MAC_LATENCY     = 2.66
+export CLOCK_DIVIDED_OFFSET  = 0.33
+
+# Delay cells for the lines, longest first, each with its delay in ns
+export CLOCK_DELAY_CELLS     = sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.45 \
+                               sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.15 \
+                               sg13g2_buf_1 0.08
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+# Hold is repaired on estimated wires, which read up to 0.1 ns more hold
+# slack than the extracted routes at a few SRAM pins. A margin of 0.15 kept
+# 0.085 ns or more there, and 0.2 gained little for ten times the hold cells.
+export SETUP_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN       = 0.15
+export SHIFT_HOLD_SLACK_MARGIN = 0.10
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15
+export ANTENNA_CELL          = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN  = 10
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export EXTRACTION_RULES_FILE = $(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -6,10 +6,14 @@ include = "signoff/difrx.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A whole run may be pointed at a snapshot of the layout: -D layout=FOLDER
+[vars]
+layout = "build/flow/results"
+
 [files]
 synth = "build/flow/synth/difrx.v"
-def   = "build/flow/results/final.def"
-gds   = "build/flow/results/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # =============================================================================
 # Modes
@@ -42,3 +46,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_mac_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it covers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.busy_toggle", "u_ingress.handover_toggle", "u_ingress.malformed_toggle",
+          "u_ingress.seq_gap_toggle", "u_ingress.stream_toggle", "u_playout.handover_ack_toggle",
+          "u_playout.return_toggle", "u_regs.stream_id_toggle"]
+reason = "one-bit toggles between clk_mac and clk_core or clk_div4, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.handover_slot", "u_ingress.handover_tsi", "u_ingress.handover_tsf"]
+reason = "held by the ingress from before its handover toggle until the acknowledge; the playout captures them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.stream_id"]
+reason = "held by the register port for at least two clk_div4 cycles after its toggle; the ingress loads its copy on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_out"]
+reason = "a chain's last flop drives its scan output, which carries data only in scan shift, where every flop is on scan_clk"

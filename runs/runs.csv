@@ -1,0 +1,9 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+cts-1,cts,-0.880,-4.241,,,,2056836,"roots moved to the die centre and the core multiplexer copied; clk_core arrivals in two groups, skew 1.07 ns"
+route-1,final,0.700,0.000,0.053,0,0,2063633,"first pass to GDS; clock report failed, insertion 0.16 to 0.22 ns under the estimates"
+route-2,final,0.685,0.000,0.047,0,0,2064505,"clock targets met after new aims and offset; 16 SRAM pins under 0.1 ns hold at fast"
+route-2b,final,0.685,0.000,0.101,0,0,2065841,"hold margin 0.15 ns"
+signoff-be-1,signoff,0.453,0.000,-0.019,,,,"scan_in[2] port buffer removed by functional repair; shift hold at the clk_mac chain input"
+signoff-be-2,signoff,0.433,0.000,-0.044,,,,"shift-mode crossings without hold check in func; shift repair moved after the global-route repair"
+signoff-be-3,signoff,0.312,0.000,0.057,,,,"slack and electrical pass"
+route-3,final,0.708,0.000,0.075,0,0,2066019,"whole flow on the current RTL; clock targets met; slack and electrical pass at sign-off (0.246, 0.070)"
