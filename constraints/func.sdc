@@ -90,11 +90,31 @@ set_output_delay {*}$div4_timing -min 0.0  [get_ports {reg_ack reg_rdata[*]}]
 
 # Divider sync, resets and test ports, half a period
 set core_timing [at_mean_arrival clk_core]
-set north_inputs [get_ports {div_sync rst_core_n test_mode scan_clk scan_en scan_in[*]}]
+set north_inputs [get_ports {div_sync rst_core_n test_mode scan_clk scan_en}]
 set_input_delay  {*}$core_timing -max 4.167 $north_inputs
 set_input_delay  {*}$core_timing -min 0.0   $north_inputs
-set_output_delay {*}$core_timing -max 4.167 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_timing -min 0.0   [get_ports {scan_out[*]}]
+
+# Scan data, half a period of the tree that each chain lies in. The
+# stitcher fixes chain 2 to clk_mac, chain 4 to clk_div4, chain 5 to
+# clk_div2 and the others to clk_core, and stops if placement changes that.
+set core_chains {scan_in[0] scan_in[1] scan_in[3] scan_in[6] scan_in[7]}
+set_input_delay  {*}$core_timing -max 4.167 [get_ports $core_chains]
+set_input_delay  {*}$core_timing -min 0.0   [get_ports $core_chains]
+set core_chains {scan_out[0] scan_out[1] scan_out[3] scan_out[6] scan_out[7]}
+set_output_delay {*}$core_timing -max 4.167 [get_ports $core_chains]
+set_output_delay {*}$core_timing -min 0.0   [get_ports $core_chains]
+set_input_delay  {*}$mac_timing  -max 4.0    [get_ports {scan_in[2]}]
+set_input_delay  {*}$mac_timing  -min 0.0    [get_ports {scan_in[2]}]
+set_output_delay {*}$mac_timing  -max 4.0    [get_ports {scan_out[2]}]
+set_output_delay {*}$mac_timing  -min 0.0    [get_ports {scan_out[2]}]
+set_input_delay  {*}$div4_timing -max 16.667 [get_ports {scan_in[4]}]
+set_input_delay  {*}$div4_timing -min 0.0    [get_ports {scan_in[4]}]
+set_output_delay {*}$div4_timing -max 16.667 [get_ports {scan_out[4]}]
+set_output_delay {*}$div4_timing -min 0.0    [get_ports {scan_out[4]}]
+set_input_delay  {*}$div2_timing -max 8.333  [get_ports {scan_in[5]}]
+set_input_delay  {*}$div2_timing -min 0.0    [get_ports {scan_in[5]}]
+set_output_delay {*}$div2_timing -max 8.333  [get_ports {scan_out[5]}]
+set_output_delay {*}$div2_timing -min 0.0    [get_ports {scan_out[5]}]
 set_input_delay  {*}$mac_timing  -max 4.0   [get_ports rst_mac_n]
 set_input_delay  {*}$mac_timing  -min 0.0   [get_ports rst_mac_n]
 

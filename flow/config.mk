@@ -63,6 +63,10 @@ export PDN_TCL          = flow/pdn.tcl
 # Scan
 # =============================================================================
 
+# Tree of each chain, scan_in[0] to scan_in[7]; the functional constraints
+# time each scan port against this tree.
+export SCAN_CHAIN_TREES = core core mac core div4 div2 core core
+
 export SCAN_CELL_MAP    = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                           sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
 

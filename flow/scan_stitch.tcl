@@ -175,8 +175,17 @@ dict for {tree members} $flops {
   }
 }
 
-# Chains go to the scan ports from west to east, by where they start.
+# Chains go to the scan ports from west to east, by where they start. The
+# functional constraints time each scan port against its chain's tree, so
+# the order of trees must stay as SCAN_CHAIN_TREES gives it.
 set chains [lsort -real -index 1 $chains]
+set trees_found {}
+foreach chain $chains {
+  lappend trees_found [lindex $chain 0]
+}
+if {$trees_found ne $::env(SCAN_CHAIN_TREES)} {
+  error "chain trees from west to east are $trees_found, the constraints expect $::env(SCAN_CHAIN_TREES)"
+}
 
 # =============================================================================
 # Stitching

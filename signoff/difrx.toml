@@ -73,8 +73,3 @@ reason = "held by the ingress from before its handover toggle until the acknowle
 scheme = "qualified"
 from   = ["u_regs.stream_id"]
 reason = "held by the register port for at least two clk_div4 cycles after its toggle; the ingress loads its copy on the synchronized toggle"
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_out"]
-reason = "a chain's last flop drives its scan output, which carries data only in scan shift, where every flop is on scan_clk"
