@@ -28,6 +28,7 @@ FIRST_TSF       = 250_000_000_000
 FIRST_START_NS  = 1_000
 PERIOD_NS       = 256_000 / 15
 READ_AFTER_US   = 20
+STAMP_DRIFT_PS  = 400_000
 NOT_CHECKED     = 0xFFFF
 SLOT_UNITS      = PAYLOAD_WORDS * ATTEMPT_CYCLES * CORE_CYCLE
 
@@ -206,14 +207,21 @@ def faults():
 
 
 def boundary():
-    # A word below 1.0 gives steps that shift in no sample.
+    # A word below 1.0 gives steps that shift in no sample. The sender's
+    # timestamps step 0.4 us more than a period, so after 22 packets they lie
+    # outside the window counted from the first packet, and only a window
+    # counted from the last accepted packet accepts them all.
     total = 40
     case = Case("boundary", {"nco_nominal": 0x3F80_0000}, expect(accept=total))
     payloads = tone_stream(total, seed=5)
     first_tsf = TSF_LIMIT - 19 * PERIOD_PS - PERIOD_PS // 2
+
+    def drifting(index):
+        tsf = first_tsf + index * (PERIOD_PS + STAMP_DRIFT_PS)
+        return 0x7FFF_FFFF + tsf // TSF_LIMIT, tsf % TSF_LIMIT
+
     for index in range(total):
-        case.add_genuine(index, nominal_start(index), payloads,
-                         lambda index: timestamp(index, 0x7FFF_FFFF, first_tsf))
+        case.add_genuine(index, nominal_start(index), payloads, drifting)
     return case
 
 
@@ -231,11 +239,22 @@ def timestep():
     return case
 
 
-def ppm(name, scale):
+def ppm(name, scale, stray=None):
     config = {"nco_nominal": 0x4000_0000, "loop_kp": 0x0800, "loop_ki": 0x2000}
-    case = in_order(name, 48, config, seed=7, scale=scale, accept=48)
+    values = {"accept": 48}
+    if stray is not None:
+        values.update(early=1, seq_gap=1)
+    case = in_order(name, 48, config, seed=7, scale=scale, **values)
     case.compare = False
     case.end_counters = ("CNT_LOST", "CNT_RESTART")
+
+    # A packet one second ahead of the genuine one for its slot is rejected
+    # and must form no recovery pair.
+    if stray is not None:
+        tsi, tsf = timestamp(stray)
+        words = difi_packet(stray % SLOTS, STREAM_ID, tsi + 1, tsf, tone_stream(1, 70)[0])
+        case.add(nominal_start(stray - 1, scale) + 5_000, words)
+        case.order()
     return case
 
 
@@ -247,7 +266,7 @@ CASES = {
     "boundary": boundary,
     "timestep": timestep,
     "ppm_fast": lambda: ppm("ppm_fast", 1 - 100e-6),
-    "ppm_slow": lambda: ppm("ppm_slow", 1 + 100e-6),
+    "ppm_slow": lambda: ppm("ppm_slow", 1 + 100e-6, stray=30),
 }
 
 # -----------------------------------------------------------------------------
