@@ -212,6 +212,73 @@ flow-cases: $(SYNTH_NETLIST)
 	@echo "flow cases: every bad input was stopped for its own reason"
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+
+VIEWS_DIR      = build/views
+VIEW_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LEF       = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_COPIES    = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.v .spef .gds) \
+                 $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
+                 $(VIEWS_DIR)/clock_slow.rpt $(VIEWS_DIR)/clock_fast.rpt
+VIEW_INPUTS    = $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME).spef $(SDC_FILE) flow/views.tcl \
+                 flow/config.mk
+
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(ROB_MACRO)_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(COEF_MACRO)_typ_1p20V_25C.lib
+
+.PHONY: views
+views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_COPIES)
+
+# One session for each corner and one for the abstract, one thread each
+export VIEW_CORNER VIEW_LIBERTY VIEW_ABSTRACT VIEW_SDC VIEW_DEF VIEW_SPEF VIEW_THREADS
+VIEW_THREADS   = 1
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_CORNER  = $*
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_LIBERTY = $@
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SDC     = $(VIEWS_DIR)/work/func_$*.sdc
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_DEF     = $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SPEF    = $(VIEWS_DIR)/$(DESIGN_NAME).spef
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS_DIR)/work
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/$*.log)
+
+$(VIEW_LEF): VIEW_CORNER   = typ_1p20V_25C
+$(VIEW_LEF): VIEW_ABSTRACT = $@
+$(VIEW_LEF): VIEW_DEF      = $(FINAL_DEF)
+$(VIEW_LEF): $(FINAL_DEF) flow/views.tcl flow/config.mk
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/abstract.log)
+
+# The routed netlist and parasitics are written with the final DEF.
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/final.v $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_SPEF) $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The clock report fails where a slow-corner target is missed. Its reports
+# are kept then, to be read.
+.PRECIOUS: $(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt
+$(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt &: $(FINAL_DEF) scripts/clock_report.tcl
+	$(MAKE) --no-print-directory clock-report -o $(FINAL_DEF)
+
+$(VIEWS_DIR)/clock_%.rpt: $(FLOW_REPORTS)/clock_%.rpt
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 

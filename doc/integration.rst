@@ -77,3 +77,48 @@ In scan shift, ``test_mode`` and ``scan_en`` are 1 and every flop is clocked
 by ``scan_clk`` (25 MHz). The 8 chains run from ``scan_in[i]`` to
 ``scan_out[i]`` on the south edge. ``test_mode`` must be static in functional
 operation.
+
+6 Hand-off Files
+================
+
+The views of the routed block are built from the final layout with
+``make views``. The files handed over are listed below.
+
+.. table::
+
+   ===============================  ==============================================
+   File                             Contents
+   ===============================  ==============================================
+   ``difrx.gds``                    Layout, with the standard cells and SRAMs
+   ``difrx.lef``                    Abstract, 2058.72 by 1840.86 um, with pins,
+                                    obstructions on Metal1 to TopMetal1 and
+                                    antenna data
+   ``difrx_slow_1p08V_125C.lib``    Timing model, slow corner
+   ``difrx_typ_1p20V_25C.lib``      Timing model, typical corner
+   ``difrx_fast_1p32V_m40C.lib``    Timing model, fast corner
+   ``difrx.v``                      Routed netlist
+   ``difrx.spef``                   Parasitics of the routed netlist
+   ``func.sdc``                     Constraints of the functional mode
+   ``shift.sdc``                    Constraints of the scan shift mode
+   ``clock_slow.rpt``               Measured clock insertion delay and skew,
+                                    slow corner
+   ``clock_fast.rpt``               The same at the fast corner
+   ===============================  ==============================================
+
+The timing models describe the functional mode, with ``test_mode`` and
+``scan_en`` held at 0, so these two ports and ``scan_clk`` have no arcs. Scan
+shift is timed on the netlist and parasitics with ``shift.sdc``. Each model
+gives the insertion delays of ``clk_core`` and ``clk_mac`` as clock tree
+arcs. The models contain no derates and no input drivers, so the chip applies
+its own to the block's instance as to any cell.
+
+The sample port and the register port are clocked inside the block by
+``clk_div2`` and ``clk_div4``, which a model cannot name. Their arcs are
+referred to ``clk_core``, so the chip's timer gives these paths one
+``clk_core`` period, where ``func.sdc`` allows two and four. The reset inputs
+have setup arcs against ``clk_core`` and ``clk_mac`` in place of the 8 ns
+bound of ``func.sdc``, because the models carry no path exceptions.
+
+The parasitics come from one extraction at nominal wire values, and all three
+timing models were written from them. Sign-off extracts the slow corner with
+maximum and the fast corner with minimum wire values.

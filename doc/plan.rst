@@ -458,6 +458,31 @@ the ingress in the west, the playout and read multiplexer in the centre,
 recovery south of centre, concealment east of centre and the resampler at the
 east edge beside the output pins.
 
+The outline follows from the first synthesis (runs record synth-1), as the
+table below derives it.
+
+.. table::
+
+   ==================================  ==============  =========================
+   Quantity                            Value           Source
+   ==================================  ==============  =========================
+   macro area (8 + 1 SRAMs)            1,254,690 um2   LEF sizes
+   standard-cell area                  653,532 um2     synthesis, slow corner
+   cells and macros                    1,908,222 um2
+   core at 52%                         3,669,658 um2   1,908,222 / 0.52
+   core chosen                         2028.00 x       aspect ratio 1.12, width
+                                       1810.62 um      set by two macro pairs,
+                                                       their channels and the
+                                                       south pins
+   die                                 2058.72 x       15 um margin on each side
+                                       1840.86 um
+   ==================================  ==============  =========================
+
+The width holds two macros (1371 um) and a middle band of 657 um, and the
+height holds two facing pairs of 519.5 um each and a middle band of 772 um.
+The clock tree, hold repair and scan raise utilization to about 56% after
+routing.
+
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5
 and TopMetal1 straps, with supply pins on TopMetal1 and Metal5 straps across
 each SRAM's supply pins. The block draws nothing on TopMetal2. Static drop
@@ -474,14 +499,16 @@ The binding paths at the slow corner with 5% OCV are listed below.
    Path                                        Budget
    ==========================================  ================================
    ROB ``B_CLK`` to capture flop               8.08 ns after uncertainty, of
-                                               which about 7.0 ns is access
+                                               which 6.93 ns is access with
+                                               the 5% derate, leaving 1.15 ns
+                                               for wire and setup
    capture flop to playout                     two stages of 8.08 ns
    clk_core to a divided clock, either way     one 8.333 ns period less the
                                                latency difference
-   predictor                                   issue every 6 cycles, complete
-                                               within 8
-   recovery loop                               pair to word in 6 clk_div4
-                                               cycles
+   predictor                                   issue every 6 cycles, each
+                                               prediction 8 cycles after issue
+   recovery loop                               pair to word in 5 clk_div4
+                                               cycles, against 6 allowed
    ingress input and ready output              3.6 ns outside, 4.1 ns inside
    sample output                               7.5 ns outside
    register port                               11.7 ns outside
