@@ -1,0 +1,141 @@
+# -----------------------------------------------------------------------------
+# sim.mk  Scan shift and four-state simulations
+# -----------------------------------------------------------------------------
+
+POPPY          ?= poppy
+SIM_BUILD      ?= build/simchk
+SIM_THREADS    ?= 4
+
+$(if $(FINAL_DEF),,$(error tools/sim.mk reads FINAL_DEF, so it is included after the paths))
+$(if $(RTL_SOURCES),,$(error tools/sim.mk reads RTL_SOURCES, so it is included after the paths))
+
+# =============================================================================
+# Models
+# =============================================================================
+
+SIM_CELL_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_SRAM_DIR    = $(SRAM_DIR)/verilog
+SIM_NETLIST    ?= $(FLOW_RESULTS)/final.v
+SIM_CELLS       = $(SIM_BUILD)/cells/sg13g2_stdcell.v
+SIM_MODELS      = $(SIM_CELLS) $(SIM_CELL_DIR)/sg13g2_udp.v \
+                  $(SIM_SRAM_DIR)/$(ROB_MACRO).v \
+                  $(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(SIM_SRAM_DIR)/$(COEF_MACRO).v \
+                  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The kit's flops drive Q without delay. Behind a clock tree of buffers an
+# event-driven simulator can then clock a flop after the one before it has
+# changed, and a bit is lost, so the run-time copy gives every flop and
+# latch output 0.1 ns.
+SIM_Q_DELAY     = s/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf \#0.1 (\2, \3);/
+
+$(SIM_CELLS): $(SIM_CELL_DIR)/sg13g2_stdcell.v tools/sim.mk
+	mkdir -p $(@D)
+	sed -E '$(SIM_Q_DELAY)' $< > $@.tmp
+	grep -q 'buf #0.1 (Q,' $@.tmp || { echo "$@: no flop output found in the kit's models"; exit 1; }
+	mv $@.tmp $@
+
+# The SRAMs' functional view has no timing checks, and the cells' path
+# delays and checks, all zero in the kit, are left out.
+# $(call simulate,TOP,LOG,ARGUMENTS)
+define simulate
+	$(POPPY) sim --top $(1) -DFUNCTIONAL -nospecify --threads $(SIM_THREADS) $(3) > $(2) 2>&1
+endef
+
+# $(call sim_pass,TOP,LOG,ARGUMENTS,VERDICT): status 0 and the verdict in the
+# log pass.
+define sim_pass
+	mkdir -p $(dir $(2))
+	$(call simulate,$(1),$(2),$(3)) || { grep -E '^(ERROR|FATAL)|error' $(2) | head -20; \
+	  echo "$(2): failed"; exit 1; }
+	grep -q "$(strip $(4))" $(2) || { tail -5 $(2); echo "$(2): ended without its verdict"; exit 1; }
+endef
+
+# $(call sim_fail,TOP,LOG,ARGUMENTS,REASON): a bad input must end with an
+# error, and for its own reason.
+define sim_fail
+	mkdir -p $(dir $(2))
+	if $(call simulate,$(1),$(2),$(3)); then echo "$(2): the bad input passed"; exit 1; fi
+	grep -q "$(strip $(4))" $(2) || { tail -5 $(2); echo "$(2): failed, but not for: $(strip $(4))"; exit 1; }
+	grep -m 1 "$(strip $(4))" $(2)
+endef
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+SCAN_CHAIN_LIST ?= $(FLOW_RESULTS)/scan_chains.txt
+SCAN_BENCH      = tb/scan_shift_tb.sv
+SCAN_LOG        = $(SIM_BUILD)/scan_shift.log
+SCAN_CASES      = $(SIM_BUILD)/scan-cases
+
+# $(call scan_arguments,NETLIST)
+scan_arguments  = $(SIM_MODELS) $(1) $(SCAN_BENCH) +scan_chains=$(SCAN_CHAIN_LIST)
+
+.PHONY: scan-shift scan-shift-cases
+
+scan-shift: $(FINAL_DEF) $(SIM_CELLS) $(SCAN_BENCH)
+	$(call sim_pass,scan_shift_tb,$(SCAN_LOG),$(call scan_arguments,$(SIM_NETLIST)), \
+	  all 8 chains passed)
+	grep '^scan shift' $(SCAN_LOG)
+
+# One chain one flop short, and one chain stopped at a flop that feeds
+# itself, each in a copy of the routed netlist
+scan-shift-cases: $(FINAL_DEF) $(SIM_CELLS) $(SCAN_BENCH) tests/cases/scan/break_link.py
+	rm -rf $(SCAN_CASES)
+	mkdir -p $(SCAN_CASES)
+	$(PYTHON) tests/cases/scan/break_link.py $(SIM_NETLIST) $(SCAN_CHAIN_LIST) \
+	  $(SCAN_CASES)/skip.v --chain 3 --position 200 --mode skip
+	$(call sim_fail,scan_shift_tb,$(SCAN_CASES)/skip.log,$(call scan_arguments,$(SCAN_CASES)/skip.v), \
+	  chain 3 has the wrong length)
+	$(PYTHON) tests/cases/scan/break_link.py $(SIM_NETLIST) $(SCAN_CHAIN_LIST) \
+	  $(SCAN_CASES)/hold.v --chain 5 --position 100 --mode hold
+	$(call sim_fail,scan_shift_tb,$(SCAN_CASES)/hold.log,$(call scan_arguments,$(SCAN_CASES)/hold.v), \
+	  chain 5 does not shift)
+	@echo "scan shift cases: every broken chain was found"
+
+# =============================================================================
+# Four-state reset
+# =============================================================================
+
+FOUR_STATE_BENCH = tb/four_state_tb.sv
+FOUR_STATE_LOG   = $(SIM_BUILD)/four_state.log
+FOUR_STATE_CASES = $(SIM_BUILD)/four-state-cases
+FOUR_STATE_RTL   = $(FOUR_STATE_CASES)/state_unreset
+NETLIST_LOG      = $(SIM_BUILD)/four_state_netlist.log
+
+.PHONY: four-state four-state-cases four-state-netlist
+
+four-state: $(RTL_SOURCES) $(SIM_CELLS) $(FOUR_STATE_BENCH)
+	$(call sim_pass,four_state_tb,$(FOUR_STATE_LOG),$(SIM_MODELS) $(RTL_SOURCES) $(FOUR_STATE_BENCH), \
+	  no control output or divided clock unknown)
+	grep '^four-state' $(FOUR_STATE_LOG)
+
+# A run without the div_sync pulse, and the register port's state left out
+# of reset in a copy of the RTL
+four-state-cases: $(RTL_SOURCES) $(SIM_CELLS) $(FOUR_STATE_BENCH) \
+                  tests/cases/fourstate/regs_state_unreset.patch
+	rm -rf $(FOUR_STATE_CASES)
+	$(call sim_fail,four_state_tb,$(FOUR_STATE_CASES)/no_div_sync.log, \
+	  $(SIM_MODELS) $(RTL_SOURCES) $(FOUR_STATE_BENCH) +skip_div_sync, \
+	  unknown samples of the divided clocks)
+	mkdir -p $(FOUR_STATE_RTL)
+	cp --parents $(RTL_SOURCES) $(FOUR_STATE_RTL)
+	patch -s -p1 -d $(FOUR_STATE_RTL) < tests/cases/fourstate/regs_state_unreset.patch
+	$(call sim_fail,four_state_tb,$(FOUR_STATE_CASES)/state_unreset.log, \
+	  $(SIM_MODELS) $(addprefix $(FOUR_STATE_RTL)/,$(RTL_SOURCES)) $(FOUR_STATE_BENCH), \
+	  reg_ack is x)
+	@echo "four-state cases: every bad input was found"
+
+# The routed netlist from X, with its own bad stimulus. The cells carry an
+# unknown clock through to the registers, so without the div_sync pulse the
+# outputs themselves turn unknown.
+four-state-netlist: $(FINAL_DEF) $(SIM_CELLS) $(FOUR_STATE_BENCH)
+	$(call sim_pass,four_state_tb,$(NETLIST_LOG), \
+	  -DNETLIST $(SIM_MODELS) $(SIM_NETLIST) $(FOUR_STATE_BENCH), \
+	  no control output or divided clock unknown)
+	grep '^four-state' $(NETLIST_LOG)
+	$(call sim_fail,four_state_tb,$(SIM_BUILD)/four_state_netlist_no_div_sync.log, \
+	  -DNETLIST $(SIM_MODELS) $(SIM_NETLIST) $(FOUR_STATE_BENCH) +skip_div_sync, \
+	  unknown samples of control outputs)
+	@echo "four-state netlist: clean from reset, and the run without div_sync was stopped"
