@@ -40,6 +40,7 @@ FINAL_GDS      = $(FLOW_RESULTS)/final.gds
 ROUTED_IMAGE   = $(FLOW_RESULTS)/final.png
 
 include tools/equiv.mk
+include tools/sim.mk
 
 # =============================================================================
 # Synthesis
@@ -292,6 +293,23 @@ $(VIEWS_DIR)/clock_%.rpt: $(FLOW_REPORTS)/clock_%.rpt
 ci-place: check-floorplan-cases flow-cases check-floorplan early
 
 ci: ci-function ci-place equiv equiv-cases model-check
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The whole sign-off rebuilds the layout to GDS, runs the project's own
+# checks and then the sign-off command. Run it as make -k signoff, so that
+# a failing own check does not hide the command's verdict.
+.PHONY: signoff signoff-checks signoff-run
+
+signoff: signoff-checks signoff-run
+
+signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
+                four-state four-state-cases four-state-netlist
+
+signoff-run: $(FINAL_GDS) views
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES)
 
 # Lock, design, bench and mutants of the sign-off command, in a folder of
 # their own so that a whole sign-off run elsewhere keeps its reports
