@@ -67,34 +67,34 @@ addresses read 0 and ignore writes, and every access is acknowledged.
 
 .. table::
 
-   =============  ===========  ===  ===========  ======================================
-   Address        Name         Acc  Reset        Function
-   =============  ===========  ===  ===========  ======================================
-   0x000          ID           RO   0xD1F0_0100  block identifier
-   0x001          CTRL         RW   0            [0] RUN: starts playout and resampler
-   0x002          STATUS       RW   0x1          [0] IDLE (RO), [1] PLAYING (RO),
-                                                 [2] COEF_REFUSED (W1C),
-                                                 [3] SYNC_SLIP (W1C)
-   0x003          STREAM_ID    RW   0            expected stream ID
-   0x004          DELAY        RW   40           [7:0] de-jitter delay in us, 1 to 204
-   0x005          GAIN         RW   0x1000       [15:0] output gain, 4.12 unsigned
-   0x006          LOOP_KP      RW   0            [15:0] proportional gain
-   0x007          LOOP_KI      RW   0            [15:0] integral gain
-   0x008          MU_SHIFT     RW   4            [3:0] predictor step 2^-MU_SHIFT
-   0x009          NCO_NOMINAL  RW   0x4000_0000  nominal NCO word, 2.30 unsigned
-   0x00A          NCO_WORD     RO   0x4000_0000  current NCO word
-   0x00B          LOOP_ERROR   RO   0            last loop error e, ps, signed
-   0x010          CNT_ACCEPT   RO   0            packets accepted by the playout
-   0x011          CNT_LOST     RO   0            slots declared lost
-   0x012          CNT_LATE     RO   0            packets rejected as late
-   0x013          CNT_EARLY    RO   0            packets rejected as early
-   0x014          CNT_BUSY     RO   0            packets for a slot not owned
-   0x015          CNT_MALFORMED RO  0            header, size or TSF faults
-   0x016          CNT_STREAM   RO   0            stream ID mismatches
-   0x017          CNT_SEQ_GAP  RO   0            counts out of sequence
-   0x018          CNT_RESTART  RO   0            playout restarts
-   0x100-0x1FF    COEF         RW   none         coefficient word (address - 0x100)
-   =============  ===========  ===  ===========  ======================================
+   =============  =============  ===  ===========  ======================================
+   Address        Name           Acc  Reset        Function
+   =============  =============  ===  ===========  ======================================
+   0x000          ID             RO   0xD1F0_0100  block identifier
+   0x001          CTRL           RW   0            [0] RUN: starts playout and resampler
+   0x002          STATUS         RW   0x1          [0] IDLE (RO), [1] PLAYING (RO),
+                                                   [2] COEF_REFUSED (W1C),
+                                                   [3] SYNC_SLIP (W1C)
+   0x003          STREAM_ID      RW   0            expected stream ID
+   0x004          DELAY          RW   40           [7:0] de-jitter delay in us, 1 to 204
+   0x005          GAIN           RW   0x1000       [15:0] output gain, 4.12 unsigned
+   0x006          LOOP_KP        RW   0            [15:0] proportional gain
+   0x007          LOOP_KI        RW   0            [15:0] integral gain
+   0x008          MU_SHIFT       RW   4            [3:0] predictor step 2^-MU_SHIFT
+   0x009          NCO_NOMINAL    RW   0x4000_0000  nominal NCO word, 2.30 unsigned
+   0x00A          NCO_WORD       RO   0x4000_0000  current NCO word
+   0x00B          LOOP_ERROR     RO   0            last loop error e, ps, signed
+   0x010          CNT_ACCEPT     RO   0            packets accepted by the playout
+   0x011          CNT_LOST       RO   0            slots declared lost
+   0x012          CNT_LATE       RO   0            packets rejected as late
+   0x013          CNT_EARLY      RO   0            packets rejected as early
+   0x014          CNT_BUSY       RO   0            packets for a slot not owned
+   0x015          CNT_MALFORMED  RO   0            header, size or TSF faults
+   0x016          CNT_STREAM     RO   0            stream ID mismatches
+   0x017          CNT_SEQ_GAP    RO   0            counts out of sequence
+   0x018          CNT_RESTART    RO   0            playout restarts
+   0x100-0x1FF    COEF           RW   none         coefficient word (address - 0x100)
+   =============  =============  ===  ===========  ======================================
 
 Counters are 16 bits wide, saturate at 0xFFFF and are cleared by
 ``rst_core_n`` only. A write of ``DELAY`` below 1 stores 1 and above 204
