@@ -311,11 +311,11 @@ signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
 signoff-run: $(FINAL_GDS) views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES)
 
-# Lock, design, bench and mutants of the sign-off command, in a folder of
+# Lock, design, bench, coverage and mutants of the sign-off command, in a folder of
 # their own so that a whole sign-off run elsewhere keeps its reports
 .PHONY: ci-function
 ci-function:
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-function
 
 # =============================================================================

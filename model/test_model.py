@@ -206,7 +206,7 @@ def main():
         except Exception as error:
             failed += 1
             print(f"FAIL  {test.__name__}: {type(error).__name__} {error}")
-    print(f"{len(tests) - failed} of {len(tests)} passed")
+    print(f"{len(tests) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
