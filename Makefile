@@ -300,7 +300,8 @@ ci: ci-function ci-place equiv equiv-cases model-check
 
 # The whole sign-off rebuilds the layout to GDS, runs the project's own
 # checks and then the sign-off command. Run it as make -k signoff, so that
-# a failing own check does not hide the command's verdict.
+# a failing own check does not hide the command's verdict. SIGNOFF_FLAGS
+# passes options such as --record.
 .PHONY: signoff signoff-checks signoff-run
 
 signoff: signoff-checks signoff-run
@@ -309,7 +310,7 @@ signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
                 four-state four-state-cases four-state-netlist
 
 signoff-run: $(FINAL_GDS) views
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Lock, design, bench, coverage and mutants of the sign-off command, in a folder of
 # their own so that a whole sign-off run elsewhere keeps its reports
