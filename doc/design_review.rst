@@ -43,7 +43,7 @@ values.
      - high
      - Divided clocks come from clock gates on the clk_core tree, enabled by
        an ordinary counter sink (plan 4.2).
-     - clock report on the routed layout (not run yet)
+     - clock report on the routed layout (runs route-3, signoff-2)
    * - R4
      - A divider stopped by reset until the first div_sync stays stopped
        when the pulse comes during the synchronizer's release.
@@ -88,7 +88,7 @@ values.
      - medium
      - 1.1 ns slow and 0.45 ns fast, repaired at both corners with 0.1 ns
        margin (plan 5).
-     - sign-off hold at both corners (not run yet)
+     - sign-off hold at the slow and fast corners (run signoff-2)
    * - S1
      - A late packet written into a lost slot and then rejected was never
        read, so its slot was never returned. After a sender time step all
@@ -103,7 +103,8 @@ values.
        85 s with a 0.1 ppm timestamp offset.
      - high
      - Expected times are counted from the last accepted packet (plan 6.2).
-     - boundary; model self-check on the window edges
+     - boundary (timestamps 0.4 us a period off, 16 us from the start
+       reference by the end); model self-check on the window edges
    * - S3
      - The clk_core edge on which divided clocks rise after div_sync was
        not stated, so a neighbour could divide one cycle out of phase.
@@ -125,7 +126,8 @@ values.
      - medium
      - A pair is formed only for an accepted packet during playout
        (plan 6.5).
-     - timestep
+     - ppm_slow (a packet one second early; the run fails when a
+       rejected packet forms a pair)
    * - S6
      - With the run bit clear the ingress kept filling slots, so setting the
        bit played stale samples and then rejected current packets.
