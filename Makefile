@@ -121,6 +121,13 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 $(ROUTED_IMAGE): $(FINAL_GDS) flow/routed_image.py
 	GDS_FILE=$< IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
 
+# The README's picture is generated from the routed GDS and committed.
+.PHONY: readme-image
+readme-image: $(FINAL_GDS) flow/routed_image.py
+	mkdir -p doc/images
+	GDS_FILE=$< IMAGE_FILE=doc/images/difrx_routed.png IMAGE_WIDTH=640 \
+	  klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/readme_image.log 2>&1
+
 # =============================================================================
 # Checks
 # =============================================================================

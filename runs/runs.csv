@@ -1,4 +1,6 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+synth-1,synthesis,,,,,,1908222,"44,692 cells at TAPS_PER_CYCLE 2, above the planned 32,000, so the parameter stays at 2"
+place-1,placement,0.814,0.000,-0.570,,,2035255,"ideal clocks, hold not repaired; ROB read path +0.832 ns with 6.91 ns of access"
 cts-1,cts,-0.880,-4.241,,,,2056836,"roots moved to the die centre and the core multiplexer copied; clk_core arrivals in two groups, skew 1.07 ns"
 route-1,final,0.700,0.000,0.053,0,0,2063633,"first pass to GDS; clock report failed, insertion 0.16 to 0.22 ns under the estimates"
 route-2,final,0.685,0.000,0.047,0,0,2064505,"clock targets met after new aims and offset; 16 SRAM pins under 0.1 ns hold at fast"
@@ -7,3 +9,4 @@ signoff-be-1,signoff,0.453,0.000,-0.019,,,,"scan_in[2] port buffer removed by fu
 signoff-be-2,signoff,0.433,0.000,-0.044,,,,"shift-mode crossings without hold check in func; shift repair moved after the global-route repair"
 signoff-be-3,signoff,0.312,0.000,0.057,,,,"slack and electrical pass"
 route-3,final,0.708,0.000,0.075,0,0,2066019,"whole flow on the current RTL; clock targets met; slack and electrical pass at sign-off (0.246, 0.070)"
+signoff-1,signoff,0.453,0.000,-0.019,0,0,2065841,"whole run on route-2b: rtl (stale netlist), crossings (unlisted), electrical and shift hold at scan_in[2], record missing"
