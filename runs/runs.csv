@@ -10,3 +10,7 @@ signoff-be-2,signoff,0.433,0.000,-0.044,,,,"shift-mode crossings without hold ch
 signoff-be-3,signoff,0.312,0.000,0.057,,,,"slack and electrical pass"
 route-3,final,0.708,0.000,0.075,0,0,2066019,"whole flow on the current RTL; clock targets met; slack and electrical pass at sign-off (0.246, 0.070)"
 signoff-1,signoff,0.453,0.000,-0.019,0,0,2065841,"whole run on route-2b: rtl (stale netlist), crossings (unlisted), electrical and shift hold at scan_in[2], record missing"
+route-4,final,0.314,0.000,0.043,0,0,2070536,"scan ports timed against their chain's tree; rebuilt from a clean checkout in signoff-3"
+signoff-2,signoff,,,,,,,"transitional: mutants and gatesim failed on ppm_slow, whose vectors changed during the run; stopped in DRC"
+signoff-3,signoff,0.314,0.000,0.043,0,0,2070536,"SIGNOFF PASS from a clean checkout of 705a73e; 29 checks passed"
+bench-1,bench,,,,,,,"12 runs pass; mutants 93.3% and 90.0% in control logic; coverage 98.2% lines, 97.3% branches"
