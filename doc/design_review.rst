@@ -8,9 +8,9 @@ DIFRX Design Review
 The architecture plan was reviewed against the requirements before design
 work began, and again by a second reading of the plan. Each finding below
 was shown with a concrete failing case. The fix is now part of the
-specification (doc/plan.rst), and the last column names the testbench run
-or layout run that covers it. Run names are the testbench's ``+test=``
-values.
+specification (DIFRX Digitized-IF Packet Receiver), and the last column
+names the testbench run or layout run that covers it. Run names are the
+testbench's ``+test=`` values.
 
 .. list-table::
    :header-rows: 1

@@ -8,10 +8,11 @@ DIFRX Integration Notes
 DIFRX is delivered as a hard block with its GDS, LEF, Liberty views of the
 slow, typical and fast corners, routed netlist, SPEF and the constraints of
 both modes. The modem carries two instances, one for each IF stream. Ports
-lie on the edges listed in doc/interface.rst, with ``clk_core`` in the middle
-of the north edge. The block uses Metal1 to Metal5 for signals and TopMetal1
-for its supply straps and pins. TopMetal2 is left to the chip, and the chip's
-TopMetal2 straps connect to the block's TopMetal1 supply pins.
+lie on the edges listed in DIFRX Ports and Registers, section 1, with
+``clk_core`` in the middle of the north edge. The block uses Metal1 to
+Metal5 for signals and TopMetal1 for its supply straps and pins. TopMetal2
+is left to the chip, and the chip's TopMetal2 straps connect to the block's
+TopMetal1 supply pins.
 
 2 Divider Sync
 ==============

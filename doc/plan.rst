@@ -519,7 +519,7 @@ The binding paths at the slow corner with 5% OCV are listed below.
 
 A bit-exact reference model in model/ writes the testbench's input and
 expected vectors. The self-checking testbench in tb/ is written from this
-specification and from doc/interface.rst. The slot-ownership rules of
+specification and from DIFRX Ports and Registers. The slot-ownership rules of
 section 6.1 are model-checked in Murphi (``make model``).
 
 9.1 Protocol models
