@@ -39,6 +39,23 @@ FINAL_SPEF     = $(FLOW_RESULTS)/final.spef
 FINAL_GDS      = $(FLOW_RESULTS)/final.gds
 ROUTED_IMAGE   = $(FLOW_RESULTS)/final.png
 
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# Every variable that flow/config.mk names is a setting of the flow.
+FLOW_SETTINGS := $(filter $(.VARIABLES),$(file <flow/config.mk))
+
+# A stamp holds the sha256 of its prerequisites and the values of the flow's
+# settings, and is rewritten only when that text changes. A target that
+# depends on its stamp is then redone for new content and not for new dates.
+.PHONY: FORCE
+%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@printf '%s\n' $(foreach name,$(FLOW_SETTINGS),'$(name)=$($(name))') >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: new content"; fi
+
 include tools/equiv.mk
 include tools/sim.mk
 
@@ -49,7 +66,8 @@ include tools/sim.mk
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(SDC_FILE) $(SYNTH_SCRIPT) design.json
+$(SYNTH_NETLIST).sha256: $(RTL_SOURCES) $(SDC_FILE) $(SYNTH_SCRIPT) design.json
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	$(call synthesize,$@,$(FLOW_BUILD)/synth)
 
 # =============================================================================
@@ -57,8 +75,7 @@ $(SYNTH_NETLIST): $(RTL_SOURCES) $(SDC_FILE) $(SYNTH_SCRIPT) design.json
 # =============================================================================
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/load.tcl flow/tracks.tcl flow/macros.tcl \
-                    flow/pins.tcl flow/scan_swap.tcl $(PDN_TCL) flow/supply_check.tcl \
-                    flow/config.mk
+                    flow/pins.tcl flow/scan_swap.tcl $(PDN_TCL) flow/supply_check.tcl
 PLACE_SCRIPTS     = flow/place.tcl flow/load.tcl flow/pins.tcl flow/supply_check.tcl \
                     flow/timing_report.tcl
 
@@ -67,19 +84,22 @@ floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF) $(PLACED_IMAGE)
 image: $(PLACED_IMAGE)
 
-$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
+$(FLOORPLAN_DEF).sha256: $(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
+$(FLOORPLAN_DEF): $(FLOORPLAN_DEF).sha256
 	$(call layout,flow/floorplan.tcl,$(FLOW_LOGS)/floorplan.log)
 
-$(PLACED_DEF): $(FLOORPLAN_DEF) $(SDC_FILE) $(PLACE_SCRIPTS)
+$(PLACED_DEF).sha256: $(FLOORPLAN_DEF) $(SDC_FILE) $(PLACE_SCRIPTS)
+$(PLACED_DEF): $(PLACED_DEF).sha256
 	$(call layout,flow/place.tcl,$(FLOW_LOGS)/place.log)
 
-$(PLACED_IMAGE): $(PLACED_DEF) flow/image.py
+$(PLACED_IMAGE).sha256: $(PLACED_DEF) flow/image.py
+$(PLACED_IMAGE): $(PLACED_IMAGE).sha256
 	mkdir -p $(FLOW_LOGS)
-	DEF_FILE=$< IMAGE_FILE=$@ klayout -zz -r flow/image.py > $(FLOW_LOGS)/image.log 2>&1
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ klayout -zz -r flow/image.py > $(FLOW_LOGS)/image.log 2>&1
 
 # Each later stage starts from the database of the one before, so a change
 # reruns the flow from the stage that it touches.
-TIMING_SCRIPTS = flow/load_corners.tcl flow/timing_report.tcl flow/supply_check.tcl flow/config.mk
+TIMING_SCRIPTS = flow/load_corners.tcl flow/timing_report.tcl flow/supply_check.tcl
 
 .PHONY: stitch cts route final gds
 stitch: $(STITCHED_DB)
@@ -88,38 +108,47 @@ route:  $(ROUTED_DB)
 final:  $(FINAL_DEF)
 gds:    $(FINAL_GDS) $(ROUTED_IMAGE)
 
-$(STITCHED_DB): $(PLACED_DEF) flow/scan_stitch.tcl $(PLACE_SCRIPTS)
+$(STITCHED_DB).sha256: $(PLACED_DEF) flow/scan_stitch.tcl $(PLACE_SCRIPTS)
+$(STITCHED_DB): $(STITCHED_DB).sha256
 	$(call layout,flow/scan_stitch.tcl,$(FLOW_LOGS)/scan_stitch.log)
 
-$(CTS_DB): $(STITCHED_DB) flow/cts.tcl $(TIMING_SCRIPTS)
+$(CTS_DB).sha256: $(STITCHED_DB) flow/cts.tcl $(TIMING_SCRIPTS)
+$(CTS_DB): $(CTS_DB).sha256
 	$(call layout,flow/cts.tcl,$(FLOW_LOGS)/cts.log)
 
-$(POST_CTS_DB): $(CTS_DB) flow/post_cts.tcl $(TIMING_SCRIPTS)
+$(POST_CTS_DB).sha256: $(CTS_DB) flow/post_cts.tcl $(TIMING_SCRIPTS)
+$(POST_CTS_DB): $(POST_CTS_DB).sha256
 	$(call layout,flow/post_cts.tcl,$(FLOW_LOGS)/post_cts.log)
 
-$(GLOBAL_DB): $(POST_CTS_DB) flow/global_route.tcl $(TIMING_SCRIPTS)
+$(GLOBAL_DB).sha256: $(POST_CTS_DB) flow/global_route.tcl $(TIMING_SCRIPTS)
+$(GLOBAL_DB): $(GLOBAL_DB).sha256
 	$(call layout,flow/global_route.tcl,$(FLOW_LOGS)/global_route.log)
 
-$(SHIFT_HOLD_DB): $(GLOBAL_DB) $(SHIFT_SDC_FILE) flow/shift_hold.tcl $(TIMING_SCRIPTS)
+$(SHIFT_HOLD_DB).sha256: $(GLOBAL_DB) $(SHIFT_SDC_FILE) flow/shift_hold.tcl $(TIMING_SCRIPTS)
+$(SHIFT_HOLD_DB): $(SHIFT_HOLD_DB).sha256
 	$(call layout,flow/shift_hold.tcl,$(FLOW_LOGS)/shift_hold.log)
 
-$(ROUTED_DB): $(SHIFT_HOLD_DB) flow/detailed_route.tcl $(TIMING_SCRIPTS)
+$(ROUTED_DB).sha256: $(SHIFT_HOLD_DB) flow/detailed_route.tcl $(TIMING_SCRIPTS)
+$(ROUTED_DB): $(ROUTED_DB).sha256
 	$(call layout,flow/detailed_route.tcl,$(FLOW_LOGS)/detailed_route.log)
 
-$(FINAL_DEF): $(ROUTED_DB) flow/final.tcl $(TIMING_SCRIPTS)
+$(FINAL_DEF).sha256: $(ROUTED_DB) flow/final.tcl $(TIMING_SCRIPTS)
+$(FINAL_DEF): $(FINAL_DEF).sha256
 	$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log)
 
 # The GDS takes the standard cells' and the SRAMs' layouts from the kit.
 CELL_GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                  $(SRAM_DIR)/gds/$(ROB_MACRO).gds $(SRAM_DIR)/gds/$(COEF_MACRO).gds
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
-	DEF_FILE=$< GDS_FILE=$@ GDS_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+$(FINAL_GDS).sha256: $(FINAL_DEF) flow/gds.py
+$(FINAL_GDS): $(FINAL_GDS).sha256
+	DEF_FILE=$(FINAL_DEF) GDS_FILE=$@ GDS_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
 	CELL_GDS_FILES="$(CELL_GDS_FILES)" klayout -zz -r flow/gds.py > $(FLOW_LOGS)/gds.log 2>&1 \
 	  || { tail -5 $(FLOW_LOGS)/gds.log; exit 1; }
 
-$(ROUTED_IMAGE): $(FINAL_GDS) flow/routed_image.py
-	GDS_FILE=$< IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
+$(ROUTED_IMAGE).sha256: $(FINAL_GDS) flow/routed_image.py
+$(ROUTED_IMAGE): $(ROUTED_IMAGE).sha256
+	GDS_FILE=$(FINAL_GDS) IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
 
 # The README's picture is generated from the routed GDS and committed.
 .PHONY: readme-image
@@ -230,8 +259,7 @@ VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(
 VIEW_COPIES    = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.v .spef .gds) \
                  $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
                  $(VIEWS_DIR)/clock_slow.rpt $(VIEWS_DIR)/clock_fast.rpt
-VIEW_INPUTS    = $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME).spef $(SDC_FILE) flow/views.tcl \
-                 flow/config.mk
+VIEW_INPUTS    = $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME).spef $(SDC_FILE) flow/views.tcl
 
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(ROB_MACRO)_typ_1p20V_25C.lib \
@@ -249,42 +277,52 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_LIBERTY = $@
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SDC     = $(VIEWS_DIR)/work/func_$*.sdc
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_DEF     = $(FINAL_DEF)
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SPEF    = $(VIEWS_DIR)/$(DESIGN_NAME).spef
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS)
+$(VIEW_LIBS:=.sha256): $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib.sha256
 	mkdir -p $(VIEWS_DIR)/work
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/$*.log)
 
 $(VIEW_LEF): VIEW_CORNER   = typ_1p20V_25C
 $(VIEW_LEF): VIEW_ABSTRACT = $@
 $(VIEW_LEF): VIEW_DEF      = $(FINAL_DEF)
-$(VIEW_LEF): $(FINAL_DEF) flow/views.tcl flow/config.mk
+$(VIEW_LEF).sha256: $(FINAL_DEF) flow/views.tcl
+$(VIEW_LEF): $(VIEW_LEF).sha256
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/abstract.log)
 
 # The routed netlist and parasitics are written with the final DEF.
-$(VIEWS_DIR)/$(DESIGN_NAME).v: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN_NAME).v.sha256: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_DIR)/$(DESIGN_NAME).v.sha256
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_RESULTS)/final.v $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN_NAME).spef.sha256: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEWS_DIR)/$(DESIGN_NAME).spef.sha256
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_SPEF) $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN_NAME).gds.sha256: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_DIR)/$(DESIGN_NAME).gds.sha256
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(FINAL_GDS) $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/func.sdc.sha256:  constraints/func.sdc
+$(VIEWS_DIR)/shift.sdc.sha256: constraints/shift.sdc
+$(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/%.sdc.sha256
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp constraints/$(@F) $@
 
 # The clock report fails where a slow-corner target is missed. Its reports
 # are kept then, to be read.
 .PRECIOUS: $(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt
-$(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt &: $(FINAL_DEF) scripts/clock_report.tcl
+$(FLOW_REPORTS)/clock_reports.sha256: $(FINAL_DEF) scripts/clock_report.tcl
+$(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt &: $(FLOW_REPORTS)/clock_reports.sha256
 	$(MAKE) --no-print-directory clock-report -o $(FINAL_DEF)
 
-$(VIEWS_DIR)/clock_%.rpt: $(FLOW_REPORTS)/clock_%.rpt
+$(VIEWS_DIR)/clock_slow.rpt.sha256: $(FLOW_REPORTS)/clock_slow.rpt
+$(VIEWS_DIR)/clock_fast.rpt.sha256: $(FLOW_REPORTS)/clock_fast.rpt
+$(VIEWS_DIR)/clock_%.rpt: $(VIEWS_DIR)/clock_%.rpt.sha256
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(FLOW_REPORTS)/$(@F) $@
 
 # =============================================================================
 # Continuous integration
