@@ -79,7 +79,8 @@ endef
 # Synthesized netlist
 # =============================================================================
 
-$(EQUIV_SYNTH)/in/ref.v: $(RTL_SOURCES) design.json
+$(EQUIV_SYNTH)/in/ref.v.sha256: $(RTL_SOURCES) design.json
+$(EQUIV_SYNTH)/in/ref.v: $(EQUIV_SYNTH)/in/ref.v.sha256
 	$(call equiv_reference,$(EQUIV_SYNTH),)
 
 $(EQUIV_SYNTH)/in/net.v: $(SYNTH_NETLIST)
@@ -90,13 +91,15 @@ $(EQUIV_SYNTH)/in/net.v: $(SYNTH_NETLIST)
 # Layout netlist
 # =============================================================================
 
-$(EQUIV_LAYOUT)/in/ref.v: $(RTL_SOURCES) design.json
+$(EQUIV_LAYOUT)/in/ref.v.sha256: $(RTL_SOURCES) design.json
+$(EQUIV_LAYOUT)/in/ref.v: $(EQUIV_LAYOUT)/in/ref.v.sha256
 	$(call equiv_reference,$(EQUIV_LAYOUT),$(EQUIV_REMOVED))
 
 $(EQUIV_LAYOUT)/in/net.v: export NETLIST_DEF        = $(EQUIV_DEF)
 $(EQUIV_LAYOUT)/in/net.v: export NETLIST_OUT        = $(EQUIV_LAYOUT)/in/net.v
 $(EQUIV_LAYOUT)/in/net.v: export NETLIST_DROP_PORTS = $(addsuffix *,$(EQUIV_REMOVED))
-$(EQUIV_LAYOUT)/in/net.v: $(EQUIV_DEF) scripts/def_netlist.tcl
+$(EQUIV_LAYOUT)/in/net.v.sha256: $(EQUIV_DEF) scripts/def_netlist.tcl
+$(EQUIV_LAYOUT)/in/net.v: $(EQUIV_LAYOUT)/in/net.v.sha256
 	mkdir -p $(@D)
 	$(call layout,scripts/def_netlist.tcl,$(EQUIV_LAYOUT)/netlist.log)
 
@@ -104,12 +107,14 @@ $(EQUIV_LAYOUT)/in/net.v: $(EQUIV_DEF) scripts/def_netlist.tcl
 # Targets
 # =============================================================================
 
-$(EQUIV_SYNTH)/job.yaml $(EQUIV_LAYOUT)/job.yaml: $(EQUIV_JOB) design.json
+$(EQUIV_SYNTH)/job.yaml.sha256 $(EQUIV_LAYOUT)/job.yaml.sha256: $(EQUIV_JOB) design.json
+$(EQUIV_SYNTH)/job.yaml $(EQUIV_LAYOUT)/job.yaml: %: %.sha256
 	$(call equiv_job,$(@D))
 
 # Only exit status 0 passes, because a real fault can also end as 2 (no
 # answer).
-$(EQUIV_SYNTH)/pass $(EQUIV_LAYOUT)/pass: %/pass: %/in/ref.v %/in/net.v %/job.yaml
+$(EQUIV_SYNTH)/pass.sha256 $(EQUIV_LAYOUT)/pass.sha256: %/pass.sha256: %/in/ref.v %/in/net.v %/job.yaml
+$(EQUIV_SYNTH)/pass $(EQUIV_LAYOUT)/pass: %/pass: %/pass.sha256
 	rm -f $@
 	$(call equiv_check,$*); test $$status -eq 0
 	touch $@

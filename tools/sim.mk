@@ -29,7 +29,8 @@ SIM_MODELS      = $(SIM_CELLS) $(SIM_CELL_DIR)/sg13g2_udp.v \
 # latch output 0.1 ns.
 SIM_Q_DELAY     = s/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf \#0.1 (\2, \3);/
 
-$(SIM_CELLS): $(SIM_CELL_DIR)/sg13g2_stdcell.v tools/sim.mk
+$(SIM_CELLS).sha256: $(SIM_CELL_DIR)/sg13g2_stdcell.v tools/sim.mk
+$(SIM_CELLS): $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_CELLS).sha256
 	mkdir -p $(@D)
 	sed -E '$(SIM_Q_DELAY)' $< > $@.tmp
 	grep -q 'buf #0.1 (Q,' $@.tmp || { echo "$@: no flop output found in the kit's models"; exit 1; }
