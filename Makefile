@@ -34,8 +34,12 @@ POST_CTS_DB    = $(FLOW_RESULTS)/post_cts.odb
 SHIFT_HOLD_DB  = $(FLOW_RESULTS)/shift_hold.odb
 GLOBAL_DB      = $(FLOW_RESULTS)/global_route.odb
 ROUTED_DB      = $(FLOW_RESULTS)/route.odb
+ECO_FUNC_DB    = $(FLOW_RESULTS)/eco_func.odb
+ECO_DB         = $(FLOW_RESULTS)/eco.odb
 FINAL_DEF      = $(FLOW_RESULTS)/final.def
 FINAL_SPEF     = $(FLOW_RESULTS)/final.spef
+FINAL_SLOW_SPEF = $(FLOW_RESULTS)/final_slow.spef
+FINAL_FAST_SPEF = $(FLOW_RESULTS)/final_fast.spef
 FINAL_GDS      = $(FLOW_RESULTS)/final.gds
 ROUTED_IMAGE   = $(FLOW_RESULTS)/final.png
 
@@ -101,10 +105,11 @@ $(PLACED_IMAGE): $(PLACED_IMAGE).sha256
 # reruns the flow from the stage that it touches.
 TIMING_SCRIPTS = flow/load_corners.tcl flow/timing_report.tcl flow/supply_check.tcl
 
-.PHONY: stitch cts route final gds
+.PHONY: stitch cts route eco final gds
 stitch: $(STITCHED_DB)
 cts:    $(POST_CTS_DB)
 route:  $(ROUTED_DB)
+eco:    $(ECO_DB)
 final:  $(FINAL_DEF)
 gds:    $(FINAL_GDS) $(ROUTED_IMAGE)
 
@@ -132,7 +137,22 @@ $(ROUTED_DB).sha256: $(SHIFT_HOLD_DB) flow/detailed_route.tcl $(TIMING_SCRIPTS)
 $(ROUTED_DB): $(ROUTED_DB).sha256
 	$(call layout,flow/detailed_route.tcl,$(FLOW_LOGS)/detailed_route.log)
 
-$(FINAL_DEF).sha256: $(ROUTED_DB) flow/final.tcl $(TIMING_SCRIPTS)
+# The ECO repairs what is left on extracted wires, in functional mode and
+# then in shift, and writes the database that the final stage reads. A pass
+# with nothing to repair writes its database unchanged.
+ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl $(TIMING_SCRIPTS)
+
+$(ECO_FUNC_DB).sha256: $(ROUTED_DB) $(SDC_FILE) $(ECO_SCRIPTS)
+$(ECO_FUNC_DB): export ECO_MODE = func
+$(ECO_FUNC_DB): $(ECO_FUNC_DB).sha256
+	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_func.log)
+
+$(ECO_DB).sha256: $(ECO_FUNC_DB) $(SHIFT_SDC_FILE) $(ECO_SCRIPTS)
+$(ECO_DB): export ECO_MODE = shift
+$(ECO_DB): $(ECO_DB).sha256
+	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_shift.log)
+
+$(FINAL_DEF).sha256: $(ECO_DB) flow/final.tcl $(TIMING_SCRIPTS)
 $(FINAL_DEF): $(FINAL_DEF).sha256
 	$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log)
 
@@ -181,9 +201,9 @@ LAYOUT_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 clock-report: $(FINAL_DEF)
 	CLOCK_CORNER=fast CLOCK_REPORT=$(FLOW_REPORTS)/clock_fast.rpt DEF_FILE=$(FINAL_DEF) \
-	  SPEF_FILE=$(FINAL_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_fast.log 2>&1
+	  SPEF_FILE=$(FINAL_FAST_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_fast.log 2>&1
 	CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_REPORTS)/clock_slow.rpt DEF_FILE=$(FINAL_DEF) \
-	  SPEF_FILE=$(FINAL_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_slow.log 2>&1 \
+	  SPEF_FILE=$(FINAL_SLOW_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_slow.log 2>&1 \
 	  || { cat $(FLOW_REPORTS)/clock_slow.rpt; exit 1; }
 	cat $(FLOW_REPORTS)/clock_slow.rpt
 

@@ -122,3 +122,21 @@ export ANTENNA_CELL          = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN  = 10
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export EXTRACTION_RULES_FILE = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Capacitance of the maximum-RC and minimum-RC corners against the nominal
+# extraction, as sign-off scales it
+export EXTRACTION_SLOW_CAP_SCALE = 1.12
+export EXTRACTION_FAST_CAP_SCALE = 0.88
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# Insertion windows of the specification, slow corner, from each clock's
+# port (the divided clocks from clk_core's). The ECO keeps every sink
+# CLOCK_WINDOW_MARGIN inside them: 0.1 ns, and 0.02 ns for the difference
+# between its own estimate of new clock nets and their extraction.
+export CLOCK_WINDOWS          = clk_core 2.2 2.7 clk_mac 2.2 2.7 clk_div2 2.5 3.0 clk_div4 2.5 3.0
+export CLOCK_WINDOW_MARGIN    = 0.12
+export ECO_SETUP_SLACK_MARGIN = 0.05
+export ECO_HOLD_SLACK_MARGIN  = 0.03

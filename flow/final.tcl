@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/load_corners.tcl
-read_db $::env(FLOW_RESULTS)/route.odb
+read_db $::env(FLOW_RESULTS)/eco.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -32,9 +32,8 @@ write_db      $::env(FLOW_RESULTS)/final.odb
 write_def     $::env(FLOW_RESULTS)/final.def
 write_verilog $::env(FLOW_RESULTS)/final.v
 
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_FILE)
-write_spef $::env(FLOW_RESULTS)/final.spef
-read_spef  $::env(FLOW_RESULTS)/final.spef
+source flow/eco_procs.tcl
+extract_corners $::env(FLOW_RESULTS)/final
 
 # =============================================================================
 # Timing on extracted wires

@@ -1,0 +1,301 @@
+# -----------------------------------------------------------------------------
+# eco_procs.tcl  Extraction, clock windows and change records for the ECO
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# One nominal extraction, with copies whose capacitance is scaled for the
+# maximum-RC (slow) and minimum-RC (fast) corners, as sign-off extracts.
+proc extract_corners {prefix} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_FILE)
+  write_spef $prefix.spef
+  set source [open $prefix.spef]
+  set text [read $source]
+  close $source
+  foreach {corner scale} [list slow $::env(EXTRACTION_SLOW_CAP_SCALE) fast $::env(EXTRACTION_FAST_CAP_SCALE)] {
+    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
+    if {$count != 1} {
+      error "$prefix.spef: no C_UNIT line of 1 PF to scale"
+    }
+    set output [open ${prefix}_$corner.spef w]
+    puts -nonewline $output $scaled
+    close $output
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Worst slack over every path group
+proc worst_slack {check args} {
+  set paths [find_timing_paths -path_delay [expr {$check eq "-max" ? "max" : "min"}] \
+               -sort_by_slack -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    error "no timed path for worst_slack $check $args"
+  }
+  tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
+}
+
+# =============================================================================
+# Clock windows
+# =============================================================================
+
+# Sinks are the register and macro clock pins that a clock reaches, without
+# the divider gates, as the clock report counts them. Latency is the late
+# rising arrival at the slow corner, from the clock's port.
+proc clock_sinks {clock} {
+  set gates {}
+  foreach other [all_clocks] {
+    foreach source [get_property $other sources] {
+      if {[catch {get_cells -of_objects $source} cell] || ![llength $cell]} continue
+      lappend gates [get_name $cell]
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_name [get_cells -of_objects $pin]] in $gates} continue
+    if {$clock ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc clock_windows {} {
+  set windows {}
+  foreach {clock low high} $::env(CLOCK_WINDOWS) {
+    set arrivals {}
+    foreach pin [clock_sinks $clock] {
+      lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set total 0.0
+    foreach item $arrivals {
+      set total [expr {$total + [lindex $item 0]}]
+    }
+    dict set windows $clock [dict create low $low high $high arrivals $arrivals \
+      min [lindex $arrivals 0 0] max [lindex $arrivals end 0] \
+      mean [expr {$total / [llength $arrivals]}] \
+      earliest [lindex $arrivals 0 1] latest [lindex $arrivals end 1]]
+  }
+  return $windows
+}
+
+# Sinks that lie less than the margin inside their window
+proc window_misses {windows} {
+  set margin $::env(CLOCK_WINDOW_MARGIN)
+  set misses {}
+  dict for {clock window} $windows {
+    foreach item [dict get $window arrivals] {
+      lassign $item arrival pin
+      if {$arrival < [dict get $window low] + $margin || $arrival > [dict get $window high] - $margin} {
+        lappend misses [list $clock $pin $arrival]
+      }
+    }
+  }
+  return $misses
+}
+
+# How far the worst sinks lie outside the aims, summed over the clocks
+proc window_excess {windows} {
+  set margin $::env(CLOCK_WINDOW_MARGIN)
+  set excess 0.0
+  dict for {clock window} $windows {
+    set excess [expr {$excess + max(0.0, [dict get $window low] + $margin - [dict get $window min])
+                              + max(0.0, [dict get $window max] - [dict get $window high] + $margin)}]
+  }
+  return $excess
+}
+
+proc write_windows {channel title windows} {
+  puts $channel $title
+  puts $channel [format "  %-10s %7s %7s %7s %7s %9s %9s" clock min max mean skew low_mrg high_mrg]
+  dict for {clock window} $windows {
+    dict with window {
+      puts $channel [format "  %-10s %7.3f %7.3f %7.3f %7.3f %9.3f %9.3f" \
+        $clock $min $max $mean [expr {$max - $min}] [expr {$min - $low}] [expr {$high - $max}]]
+    }
+    puts $channel [format "  %-10s earliest %s, latest %s" "" [dict get $window earliest] [dict get $window latest]]
+  }
+  puts $channel ""
+}
+
+# The longest delay cell that fits the gap within half the shortest one's
+# delay, or none
+proc window_delay_cell {gap} {
+  set cells $::env(CLOCK_DELAY_CELLS)
+  set tolerance [expr {[lindex $cells end] / 2.0}]
+  foreach {cell delay} $cells {
+    if {$delay <= $gap + $tolerance} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# Early sinks get a delay cell ahead of their pins, one leaf net at a time,
+# aimed a little inside the window. A clock whose latest sinks are late is
+# then moved earlier as a whole, by resizing a cell of its delay line, where
+# its earliest sinks have room for that. Every change is kept only if it
+# brings the sinks closer to the aims.
+proc repair_clock_windows {windows} {
+  set margin $::env(CLOCK_WINDOW_MARGIN)
+  set changes {}
+
+  dict for {clock window} $windows {
+    set aim [expr {[dict get $window low] + $margin}]
+    set groups {}
+    foreach item [dict get $window arrivals] {
+      lassign $item arrival name
+      if {$arrival >= $aim} break
+      set pin [get_pins $name]
+      dict lappend groups [get_name [get_nets -of_objects $pin]] [list $arrival $pin]
+    }
+    dict for {net items} $groups {
+      set earliest [tcl::mathfunc::min {*}[lmap item $items {lindex $item 0}]]
+      set cell [window_delay_cell [expr {$aim + 0.05 - $earliest}]]
+      if {$cell eq ""} continue
+      set pins [lmap item $items {lindex $item 1}]
+      set inserted [insert_buffer -buffer_cell $cell -load_pins $pins \
+                      -buffer_name ${clock}_window -net_name ${clock}_window]
+      set_dont_touch $inserted
+      lappend changes [format "%s: %s ahead of %d sinks on %s, earliest %.3f ns" \
+        $clock $cell [llength $pins] $net $earliest]
+    }
+  }
+
+  set windows [clock_windows]
+  set masters [lmap {cell delay} $::env(CLOCK_DELAY_CELLS) {set cell}]
+  lappend masters sg13g2_buf_4 sg13g2_buf_8
+  dict for {clock window} $windows {
+    if {[dict get $window max] <= [dict get $window high] - $margin} continue
+    set best [window_excess $windows]
+    set choice {}
+    foreach inst [get_cells -quiet ${clock}_delay*] {
+      unset_dont_touch $inst
+      set original [get_property $inst ref_name]
+      foreach master $masters {
+        if {$master eq $original} continue
+        replace_cell $inst $master
+        set excess [window_excess [clock_windows]]
+        if {$excess < $best - 0.001} {
+          set best $excess
+          set choice [list $inst $original $master]
+        }
+        replace_cell $inst $original
+      }
+      set_dont_touch $inst
+    }
+    if {[llength $choice]} {
+      lassign $choice inst original master
+      unset_dont_touch $inst
+      replace_cell $inst $master
+      set_dont_touch $inst
+      set windows [clock_windows]
+      lappend changes [format "%s: line cell %s from %s to %s, latest sink now %.3f ns" \
+        $clock [get_name $inst] $original $master [dict get $windows $clock max]]
+    } else {
+      lappend changes [format "%s: latest sink %.3f ns, no line cell change brings it inside the aim" \
+        $clock [dict get $window max]]
+    }
+  }
+  return $changes
+}
+
+# =============================================================================
+# Change records
+# =============================================================================
+
+proc design_state {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms [lmap iterm [$net getITerms] {
+      format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    dict set nets [$net getName] [lsort $terms]
+  }
+  dict create cells $cells nets $nets
+}
+
+proc changed_instances {before} {
+  set cells [dict get $before cells]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] ||
+        [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName] ||
+        [lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc destroy_changed_wires {before} {
+  set nets [dict get $before nets]
+  set touched {}
+  foreach inst [changed_instances $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set terms [lsort [lmap iterm [$net getITerms] {
+      format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $terms} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  dict size $touched
+}
+
+proc write_changes {channel before} {
+  set cells [dict get $before cells]
+  set added {}
+  set resized {}
+  set moved 0
+  set remaining {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(fill|decap)_} $master]} continue
+    dict set remaining $name 1
+    if {![dict exists $cells $name]} {
+      dict incr added $master
+    } elseif {[lindex [dict get $cells $name] 0] ne $master} {
+      dict incr resized "[lindex [dict get $cells $name] 0] to $master"
+    } elseif {[lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  set removed 0
+  dict for {name state} $cells {
+    if {![dict exists $remaining $name] && ![regexp {^sg13g2_(fill|decap)_} [lindex $state 0]]} {
+      incr removed
+    }
+  }
+  dict for {master count} $added {
+    puts $channel [format "  %-32s %10d" "added $master" $count]
+  }
+  dict for {change count} $resized {
+    puts $channel [format "  %-32s %10d" "resized $change" $count]
+  }
+  puts $channel [format "  %-32s %10d" "cells removed" $removed]
+  puts $channel [format "  %-32s %10d" "cells moved" $moved]
+}
