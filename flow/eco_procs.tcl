@@ -123,6 +123,9 @@ proc write_windows {channel title windows} {
 # delay, or none
 proc window_delay_cell {gap} {
   set cells $::env(CLOCK_DELAY_CELLS)
+  if {![llength $cells]} {
+    return ""
+  }
   set tolerance [expr {[lindex $cells end] / 2.0}]
   foreach {cell delay} $cells {
     if {$delay <= $gap + $tolerance} {
