@@ -50,11 +50,12 @@ puts $record [format "%-34s %10s" "before" ""]
 puts $record [format "  %-32s %10.3f" "setup slack, slow (ns)" $setup_slack]
 puts $record [format "  %-32s %10.3f" "hold slack, fast (ns)" $hold_slack]
 puts $record [format "  %-32s %10d" "slew, capacitance, fanout misses" $drv]
-puts $record ""
 if {[dict get $pass windows]} {
   puts $record [format "  %-32s %10d" "clock sinks outside the aims" [llength $window_items]]
   puts $record ""
   write_windows $record "clock windows before, slow corner" $windows_before
+} else {
+  puts $record ""
 }
 
 set repair [expr {$setup_slack < $::env(ECO_SETUP_SLACK_MARGIN) ||
