@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# sim.mk  Scan shift and four-state simulations
+# sim.mk  Scan shift, four-state and long testbench simulations
 # -----------------------------------------------------------------------------
 
 POPPY          ?= poppy
@@ -140,3 +140,83 @@ four-state-netlist: $(FINAL_DEF) $(SIM_CELLS) $(FOUR_STATE_BENCH)
 	  -DNETLIST $(SIM_MODELS) $(SIM_NETLIST) $(FOUR_STATE_BENCH) +skip_div_sync, \
 	  unknown samples of control outputs)
 	@echo "four-state netlist: clean from reset, and the run without div_sync was stopped"
+
+# =============================================================================
+# Testbench runs outside CI
+# =============================================================================
+
+BENCH_FILES      = $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv
+BENCH_LOGS       = $(SIM_BUILD)/bench
+BENCH_CASES      = $(SIM_BUILD)/bench-cases
+RESET_CROSSINGS  = handover reject return stream_id register coef
+RANDOM_SEEDS     = 1 2 3 4
+RANDOM_TESTS     = resets workload coef
+
+# Each run takes one thread, so make -j4 runs four of them side by side.
+# $(call bench,LOG,ARGUMENTS)
+define bench
+	$(POPPY) sim --top difrx_tb -DFUNCTIONAL -nospecify --threads 1 $(2) > $(1) 2>&1
+endef
+
+# $(call bench_pass,LOG,ARGUMENTS)
+define bench_pass
+	mkdir -p $(dir $(1))
+	$(call bench,$(1),$(2)) || { grep -m 8 'BENCH FAIL' $(1); echo "$(1): failed"; exit 1; }
+	grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1 | grep -q '^BENCH PASS$$' \
+	  || { tail -5 $(1); echo "$(1): ended without BENCH PASS"; exit 1; }
+endef
+
+# $(call bench_fail,LOG,ARGUMENTS,REASON)
+define bench_fail
+	mkdir -p $(dir $(1))
+	if $(call bench,$(1),$(2)); then echo "$(1): the bad input passed"; exit 1; fi
+	grep -q "$(strip $(3))" $(1) || { tail -5 $(1); echo "$(1): failed, but not for: $(strip $(3))"; exit 1; }
+	grep -m 1 "$(strip $(3))" $(1)
+endef
+
+RESET_SWEEPS     = $(addprefix reset-sweep-,$(RESET_CROSSINGS))
+RANDOM_STARTS    = $(foreach seed,$(RANDOM_SEEDS),$(addprefix random-start-$(seed)-,$(RANDOM_TESTS)))
+
+.PHONY: reset-sweeps $(RESET_SWEEPS) late-saturation random-start $(RANDOM_STARTS) bench-cases
+
+# Every edge of each crossing's window, for rst_core_n, rst_mac_n and both
+reset-sweeps: $(RESET_SWEEPS)
+	@echo "reset sweeps: every point of every crossing passed"
+
+$(RESET_SWEEPS): reset-sweep-%: $(SIM_CELLS)
+	$(call bench_pass,$(BENCH_LOGS)/reset_sweep_$*.log,$(BENCH_FILES) +test=reset_sweep +crossing=$*)
+	grep 'INFO reset sweep' $(BENCH_LOGS)/reset_sweep_$*.log
+
+# 65,540 late packets, past the saturation of CNT_LATE
+late-saturation: $(SIM_CELLS)
+	$(call bench_pass,$(BENCH_LOGS)/late_saturation.log,$(BENCH_FILES) +test=late_saturation)
+	grep 'late packets in' $(BENCH_LOGS)/late_saturation.log
+
+# The design starts from random register and memory contents, one draw for
+# each seed, and the bench takes no value before the first reset.
+random-start: $(RANDOM_STARTS)
+	@echo "random start: every run passed from $(words $(RANDOM_SEEDS)) draws"
+
+$(RANDOM_STARTS): random-start-%: $(SIM_CELLS)
+	$(call bench_pass,$(BENCH_LOGS)/random_start_$*.log,$(BENCH_FILES) \
+	  --two-state=random:$(word 1,$(subst -, ,$*)) --two-state-module difrx \
+	  +test=$(word 2,$(subst -, ,$*)))
+
+# Slot ownership kept across rst_mac_n must fail the sweep of the handover,
+# and counters left out of reset must fail from a random start.
+BENCH_CASE_RTL   = $(BENCH_CASES)/rtl_owned $(BENCH_CASES)/rtl_counters
+
+bench-cases: $(SIM_CELLS) tests/cases/resets/owned_on_core_reset.patch tests/cases/resets/counters_unreset.patch
+	rm -rf $(BENCH_CASES)
+	$(foreach copy,$(BENCH_CASE_RTL),mkdir -p $(copy) && cp --parents $(RTL_SOURCES) $(copy);)
+	patch -s -p1 -d $(BENCH_CASES)/rtl_owned < tests/cases/resets/owned_on_core_reset.patch
+	patch -s -p1 -d $(BENCH_CASES)/rtl_counters < tests/cases/resets/counters_unreset.patch
+	$(call bench_fail,$(BENCH_CASES)/owned.log, \
+	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_owned/,$(RTL_SOURCES)) tb/difrx_tb.sv \
+	  +test=reset_sweep +crossing=handover, \
+	  is a prediction, yet no slot was lost)
+	$(call bench_fail,$(BENCH_CASES)/counters.log, \
+	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_counters/,$(RTL_SOURCES)) tb/difrx_tb.sv \
+	  --two-state=random:1 --two-state-module difrx +test=workload, \
+	  at the end of the run)
+	@echo "bench cases: every bad input was found"
