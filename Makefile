@@ -207,6 +207,24 @@ clock-report: $(FINAL_DEF)
 	  || { cat $(FLOW_REPORTS)/clock_slow.rpt; exit 1; }
 	cat $(FLOW_REPORTS)/clock_slow.rpt
 
+# Reports for the integration notes, not judged: the div_sync window at the
+# pins and the scan_clk tree in shift
+.PHONY: port-window clock-report-shift
+
+port-window: $(FINAL_DEF)
+	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	WINDOW_CORNER=slow WINDOW_REPORT=$(FLOW_REPORTS)/div_sync_slow.rpt DEF_FILE=$(FINAL_DEF) \
+	  SPEF_FILE=$(FINAL_SLOW_SPEF) openroad -exit scripts/port_window.tcl > $(FLOW_LOGS)/div_sync_slow.log 2>&1
+	WINDOW_CORNER=fast WINDOW_REPORT=$(FLOW_REPORTS)/div_sync_fast.rpt DEF_FILE=$(FINAL_DEF) \
+	  SPEF_FILE=$(FINAL_FAST_SPEF) openroad -exit scripts/port_window.tcl > $(FLOW_LOGS)/div_sync_fast.log 2>&1
+	cat $(FLOW_REPORTS)/div_sync_slow.rpt $(FLOW_REPORTS)/div_sync_fast.rpt
+
+clock-report-shift: $(FINAL_DEF)
+	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	CLOCK_MODE=shift CLOCK_REPORT=$(FLOW_REPORTS)/clock_shift.rpt DEF_FILE=$(FINAL_DEF) \
+	  SPEF_FILE=$(FINAL_SLOW_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_shift.log 2>&1
+	cat $(FLOW_REPORTS)/clock_shift.rpt
+
 check-utilization: $(FINAL_DEF)
 	$(PYTHON) scripts/check_utilization.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
 	  --max-pct $(UTILIZATION_MAX)
@@ -364,7 +382,8 @@ ci: ci-function ci-place equiv equiv-cases model-check
 # =============================================================================
 
 # The whole sign-off rebuilds the layout to GDS, runs the project's own
-# checks and then the sign-off command. Run it as make -k signoff, so that
+# checks, among them the testbench runs too long for CI, and then the
+# sign-off command. Run it as make -k signoff, so that
 # a failing own check does not hide the command's verdict. SIGNOFF_FLAGS
 # passes options such as --record.
 .PHONY: signoff signoff-checks signoff-run
@@ -372,7 +391,9 @@ ci: ci-function ci-place equiv equiv-cases model-check
 signoff: signoff-checks signoff-run
 
 signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
-                four-state four-state-cases four-state-netlist
+                four-state four-state-cases four-state-netlist \
+                reset-sweeps late-saturation random-start bench-cases \
+                loop-settling loop-settling-rtl
 
 signoff-run: $(FINAL_GDS) views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
@@ -388,7 +409,7 @@ ci-function:
 # Reference model and protocol models
 # =============================================================================
 
-.PHONY: vectors model-check model
+.PHONY: vectors model-check model loop-settling loop-settling-rtl
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
@@ -398,6 +419,21 @@ model-check:
 
 model:
 	bash model/murphi/run_models.sh
+
+# The settling runs take about 25 s in the model and 40 s for each sender in
+# the simulator, too long for CI and for the sign-off bench.
+LOOP_LOGS = $(SIM_BUILD)/loop-settling
+
+loop-settling:
+	$(PYTHON) model/loop_settling.py
+
+loop-settling-rtl: SIM_THREADS = 2
+loop-settling-rtl: $(RTL_SOURCES) $(SIM_CELLS) tb/difrx_tb.sv
+	$(call sim_pass,difrx_tb,$(LOOP_LOGS)/settle_fast.log, \
+	  $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv +test=settle_fast +period_ns=8.333,BENCH PASS)
+	$(call sim_pass,difrx_tb,$(LOOP_LOGS)/settle_slow.log, \
+	  $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv +test=settle_slow +period_ns=8.333,BENCH PASS)
+	grep -h 'INFO settle_.*: \(sender\|[0-9]* pairs\|means\)' $(LOOP_LOGS)/settle_*.log
 
 # =============================================================================
 # Housekeeping

@@ -390,6 +390,123 @@ where ``>>>`` is an arithmetic shift. Without a pair, as for a lost or
 rejected packet, I and the word hold. At a restart I holds its value. With
 both gains 0 the word equals ``NCO_NOMINAL``.
 
+6.5.1 Loop dynamics
+~~~~~~~~~~~~~~~~~~~
+
+The loop is modelled once per packet period P. Let the sender's sample clock
+run ε faster than the output rate 1/Ts, and let the word be
+``NCO_NOMINAL`` + δ with ``NCO_NOMINAL`` = 2^30 (1.0 in 2.30). Two pairs lie
+P / (1 + ε) apart in local time, in which L grows by P and the read point by
+P (1 + δ / 2^30) / (1 + ε), so to first order the buffered time moves by
+
+  B[k+1] = B[k] + P x ε - g x δ[k]
+
+  g = P / 2^30 = 17,066,667 / 1,073,741,824 = 0.015895 ps per LSB per packet
+
+The word formed from pair k acts on the read point until pair k+1, so the
+plant is an integrator with one packet of delay. The word follows its pair
+within 0.4 us (2% of P), and that lag is neglected. With
+Kp = ``LOOP_KP`` / 2^8 and Ki = ``LOOP_KI`` / 2^16, in LSB per ps, the filter
+of 6.5 is
+
+  δ[k] = Kp x e[k] + I[k],  I[k] = I[k-1] + Ki x e[k]
+
+and the closed loop has the characteristic equation
+
+  z^2 - (2 - a - b) z + (1 - a) = 0,  a = g x Kp,  b = g x Ki
+
+It is stable for 0 < a < 2, b > 0 and 2a + b < 4, which holds for every
+``LOOP_KI`` above 0 and ``LOOP_KP`` below 32,000. For small a and b,
+z = 1 + s per packet gives s^2 + (a + b) s + b = 0, so
+
+  ωn = sqrt(b) rad per packet,  ζ = (a + b) / (2 sqrt(b))
+
+With ``LOOP_KI`` = ``LOOP_KP``^2 / 256 the damping is ζ = 8 sqrt(g) = 1.009
+whatever the gain, close to critical. Both poles then lie at about 1 - a/2,
+so ``LOOP_KP`` alone sets how fast the loop settles.
+
+The loop is of type 2, so a constant ε leaves no error in the steady state.
+The integral term carries the whole offset, I = ε x 2^30, which is
+±107,374 LSB for a sender at ±100 ppm, and p averages 0.
+
+6.5.2 Read-point steps and fixed-point limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R changes only when an output is attempted, by about Ts, so e carries a
+sawtooth of Ts (66,667 ps) peak to peak on top of B. Its period is
+Ts / (P x abs(ε)) packets, 39 packets at 100 ppm. The proportional term
+passes it to the word as Kp x Ts, which is 0.243 ppm peak to peak for each
+unit of ``LOOP_KP``. The integral term averages it out. ``LOOP_KP`` therefore trades
+ripple on the word against settling time.
+
+The fixed-point limits of 6.5 act as listed below for the gains of 6.5.3.
+
+.. table::
+
+   ====================  ========================================================
+   Limit                 Effect
+   ====================  ========================================================
+   clamp of p + I,       2^20 is 976.6 ppm, far above the 107,374 LSB that a
+   ±2^20                 100 ppm sender needs. The filter stays linear while
+                         \|e\| < (2^20 - 107,374) / Kp = 3.76 us.
+   sat32 of I            not reached, because I needs no more than 2^20
+   I beyond the clamp    I is not held while p + I is clamped. An error beyond
+                         3.76 us, as after a change of ``DELAY`` during a run,
+                         winds I past the clamp, and the word stays clamped
+                         until the error has reversed long enough to unwind I.
+   (e x ``LOOP_KI``)     rounds toward minus infinity and moves I by one LSB
+   >>> 16                for each 65,536 / ``LOOP_KI`` ps of error (4,096 ps at
+                         ``LOOP_KI`` = 16). Its mean of -0.5 LSB per packet is
+                         balanced by a mean error of +2,048 ps, a phase offset
+                         only. With the sender exactly at the local rate the
+                         sawtooth stands still, and I holds for any error from
+                         0 to 4,096 ps, so B rests within that band with no
+                         rate offset. At any other rate the sawtooth sweeps e
+                         across the band and I follows the mean error.
+   (e x ``LOOP_KP``)     one LSB for each 4 ps of error at ``LOOP_KP`` = 64,
+   >>> 8                 negligible
+   ``LOOP_KI`` = 1       the smallest integral gain. It is critically damped
+                         at ``LOOP_KP`` = 16, with ωn = 0.00049 rad per packet,
+                         so no narrower loop can be critically damped.
+   ====================  ========================================================
+
+6.5.3 Recommended gains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop has settled when every word from then on lies within ±10 ppm of the
+word that matches the sender's rate, and the mean loop error lies within half
+a sample period (33,333 ps). A sender at ±100 ppm must settle within 3,000 packets of the
+start, and the word must stay within the tolerance through a burst of 16
+lost packets, during which it holds.
+
+The recommended gains are ``LOOP_KP`` = 64 and ``LOOP_KI`` = 16. Their ripple
+of ±7.8 ppm leaves 2.2 ppm of the tolerance to the transient, and the
+critically damped loop reaches that soonest for this ripple. The figures
+below are derived from 6.5.1 and 6.5.2 for a sender at 100 ppm, with the
+linear model run packet by packet for the step response.
+
+.. table::
+
+   ===================================  ==================================
+   Figure                               Value
+   ===================================  ==================================
+   Kp, Ki                               0.25, 2^-12 LSB per ps
+   a, b                                 0.003974, 3.881 x 10^-6
+   poles                                0.99828, 0.99774
+   natural frequency ωn                 0.00197 rad per packet (18.4 Hz)
+   damping ζ                            1.01
+   word overshoot                       13%, at packet 1,011
+   largest loop error in acquisition    317 ns, at packet 506
+   ripple of the word                   ±7.8 ppm
+   transient within 2.2 ppm             from packet 2,678 (45.7 ms)
+   ===================================  ==================================
+
+The largest error adds to any offset of the start, and stays far inside
+``DELAY``. On the bit-exact model and on the RTL, the word of a sender at
+±100 ppm stayed within ±10 ppm from packets 2,599 and 2,677 (model) and
+2,524 and 2,790 (RTL), and within ±9.3 ppm through and after the burst
+(runs record loop-1, ``make loop-settling`` and ``make loop-settling-rtl``).
+
 6.6 Concealment
 ---------------
 

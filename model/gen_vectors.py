@@ -12,10 +12,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from difrx_model import (ATTEMPT_CYCLES, CORE_CYCLE, COUNTERS, HANDOVER_WAIT,
-                         MAC_CYCLE, PACKET_WORDS, PAYLOAD_WORDS, PERIOD_PS,
-                         REGISTER, SLOTS, TSF_LIMIT, UNITS_PER_US, Timeline,
-                         difi_packet, expected_outputs, interpolator,
-                         pack_sample)
+                         MAC_CYCLE, MASK32, PACKET_WORDS, PAYLOAD_WORDS,
+                         PERIOD_PS, REGISTER, SLOTS, TSF_LIMIT, UNITS_PER_NS,
+                         UNITS_PER_US, WORD_ONE, Timeline, difi_packet,
+                         expected_outputs, interpolator, pack_sample)
 
 # -----------------------------------------------------------------------------
 # Settings
@@ -258,6 +258,39 @@ def ppm(name, scale, stray=None):
     return case
 
 
+# The settling cases run a sender 100 ppm away from clk_core. The word must
+# have settled when a burst of lost packets begins, and hold through it.
+SETTLE_GAINS    = {"loop_kp": 64, "loop_ki": 16}
+SETTLE_PACKETS  = 3600
+SETTLE_BURST    = range(3000, 3016)
+SETTLE_BY       = SETTLE_BURST[0]
+SETTLE_PPM      = 10.0
+SETTLE_ERROR_PS = 33_333
+
+# The bench runs clk_core at 8.333 ns, 40 ppm fast, so its schedule is
+# written in that time base and keeps every arrival on the model's cycle.
+BENCH_CORE_NS   = 8.333
+BENCH_SCALE     = BENCH_CORE_NS * UNITS_PER_NS / CORE_CYCLE
+
+
+def settling(name, ppm, gains=None):
+    config = {"nco_nominal": WORD_ONE, **(gains or SETTLE_GAINS)}
+    total = SETTLE_PACKETS
+    lost = len(SETTLE_BURST)
+    case = Case(name, config, expect(accept=total - lost, lost=lost), compare=False)
+    payloads = tone_stream(1, seed=8) * total
+    for index in range(total):
+        if index not in SETTLE_BURST:
+            case.add_genuine(index, nominal_start(index, 1 / (1 + ppm * 1e-6)), payloads, timestamp)
+    return case
+
+
+SETTLING = {
+    "settle_fast": lambda: settling("settle_fast", +100),
+    "settle_slow": lambda: settling("settle_slow", -100),
+}
+
+
 CASES = {
     "workload": workload,
     "reorder":  reorder,
@@ -317,6 +350,20 @@ def check_margins(case, timeline):
         need(abs(record["arrival"] - turn["turn"] - SLOT_UNITS // 2) <= 2 * UNITS_PER_US,
              f"packet {index} does not arrive halfway through its concealment")
     return problems
+
+
+def loop_pairs(case, timeline):
+    """Each recovery pair as (packet index, loop error, word - NCO_NOMINAL)."""
+    arrivals = [(record["arrival"], case.genuine[record["packet"]]) for record in timeline.sends
+                if record["verdict"] == "accept"]
+    pairs = []
+    position = 0
+    for now, error, word in timeline.pairs:
+        while position + 1 < len(arrivals) and arrivals[position + 1][0] <= now:
+            position += 1
+        offset = (word - case.config["nco_nominal"] + (1 << 31) & MASK32) - (1 << 31)
+        pairs.append((arrivals[position][1], error, offset))
+    return pairs
 
 
 def played_slots(case, timeline):
@@ -388,6 +435,40 @@ def write_case(folder, case, outputs, counters):
     write_hex(stem + ".out.hex", [f"{int(fill):01X}{data:08X}" for fill, data in outputs] + ["800000000"])
     write_hex(stem + ".cnt.hex", [f"{value:04X}" for value in counters])
 
+
+def write_settling(folder, case, pairs, counters):
+    """Template packet, schedule in the bench's time base and the model's words."""
+    stem = os.path.join(folder, case.name)
+    write_hex(stem + ".cfg.hex", [f"{address:03X}{data:08X}" for address, data in config_writes(case.config)]
+              + ["FFF00000000"])
+    write_hex(stem + ".pkt.hex", [f"{int(last):01X}{data:08X}" for last, data in case.packets[0]])
+    schedule = []
+    for start, words, index in zip(case.starts, case.packets, case.genuine):
+        tsi = words[4][1]
+        tsf = words[5][1] << 32 | words[6][1]
+        schedule.append(f"{round(start * BENCH_SCALE):08X}{index:04X}{tsi:08X}{tsf:010X}")
+    write_hex(stem + ".stream.hex", schedule + ["0" * 30])
+    write_hex(stem + ".word.hex", [f"{index:04X}{offset & MASK32:08X}" for index, _, offset in pairs]
+              + ["FFFF00000000"])
+    write_hex(stem + ".cnt.hex", [f"{value:04X}" for value in counters])
+
+
+def build_settling(case):
+    timeline = simulate(case)
+    problems = check_margins(case, timeline)
+
+    # counters read while the last packets still wait in the buffer
+    last_arrival = max(record["arrival"] or 0 for record in timeline.sends)
+    read = last_arrival + READ_AFTER_US * UNITS_PER_US
+    quiet = min(abs(when - read) for when, _ in timeline.events) / UNITS_PER_US
+    if quiet < READ_QUIET:
+        problems.append(f"a counter changes {quiet:.1f} us from the counter read")
+    counters = timeline.counters_at(read)
+    for name, value in zip(COUNTERS, counters):
+        if value != case.expect[name]:
+            problems.append(f"{name} is {value}, the case expects {case.expect[name]}")
+    return timeline, loop_pairs(case, timeline), counters, problems
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -396,13 +477,24 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Writes the DIFRX testbench vectors.")
     parser.add_argument("--out", default=os.path.join(root, "tb", "vectors"))
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(SETTLING))
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
     failed = False
     print(f"{'case':10} {'packets':>7} {'words':>6} {'outputs':>7} {'read us':>8} {'quiet us':>8}  counters")
     for name in options.cases:
+        if name in SETTLING:
+            case = SETTLING[name]()
+            timeline, pairs, counters, problems = build_settling(case)
+            for problem in problems:
+                print(f"{name}: {problem}", file=sys.stderr)
+            failed |= bool(problems)
+            write_settling(options.out, case, pairs, counters)
+            print(f"{name:10} {len(case.packets):7} {'':>6} {'':>7} {'':>8} {'':>8}  "
+                  + " ".join(f"{value:04X}" for value in counters))
+            print(f"{'':10} {len(pairs)} loop pairs, NCO_WORD - NCO_NOMINAL at the last pair {pairs[-1][2]:+d}")
+            continue
         case = CASES[name]()
         timeline, outputs, counters, read, quiet, problems = build(case)
         for problem in problems:
