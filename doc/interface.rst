@@ -143,3 +143,25 @@ below.
 The minimum length of either reset is 16 ``clk_core`` cycles (133 ns). A
 packet's words sent while ``s_axis_tready`` is low are not taken, and the
 first packet after a reset must start at its header word.
+
+The first accesses after a reset ends are listed below. Edges are counted
+from the release of the reset input, the first edge after it being edge 1.
+
+.. table::
+
+   ====================================  ==============================================
+   Access from the first cycle           Outcome
+   after release
+   ====================================  ==============================================
+   ``s_axis`` word after either reset    not taken until ``s_axis_tready`` rises on
+                                         ``clk_mac`` edge 3 (edge 4 at the latest, once
+                                         both resets are released); the packet is then
+                                         taken from its header word
+   ``s_axis`` packet after               checked against ``STREAM_ID`` = 0, so a packet
+   ``rst_core_n``                        of another stream is counted in ``CNT_STREAM``
+                                         until ``STREAM_ID`` is written
+   register request after                sampled from ``clk_div4`` edge 3 and
+   ``rst_core_n``                        acknowledged on edge 5 at the earliest
+   register request after                served as in normal operation, since the
+   ``rst_mac_n`` alone                   register port is not reset
+   ====================================  ==============================================
