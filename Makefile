@@ -37,9 +37,14 @@ ROUTED_DB      = $(FLOW_RESULTS)/route.odb
 ECO_FUNC_DB    = $(FLOW_RESULTS)/eco_func.odb
 ECO_DB         = $(FLOW_RESULTS)/eco.odb
 FINAL_DEF      = $(FLOW_RESULTS)/final.def
-FINAL_SPEF     = $(FLOW_RESULTS)/final.spef
-FINAL_SLOW_SPEF = $(FLOW_RESULTS)/final_slow.spef
-FINAL_FAST_SPEF = $(FLOW_RESULTS)/final_fast.spef
+
+# The hand-off views hold the parasitics of each corner as sign-off extracts
+# them, and the layout checks of the final layout read them too.
+VIEWS_DIR      ?= build/views
+CORNER_SPEFS    = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+                    $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+SLOW_SPEF       = $(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef
+FAST_SPEF       = $(VIEWS_DIR)/$(DESIGN_NAME)_fast_1p32V_m40C.spef
 FINAL_GDS      = $(FLOW_RESULTS)/final.gds
 ROUTED_IMAGE   = $(FLOW_RESULTS)/final.png
 
@@ -140,7 +145,7 @@ $(ROUTED_DB): $(ROUTED_DB).sha256
 # The ECO repairs what is left on extracted wires, in functional mode and
 # then in shift, and writes the database that the final stage reads. A pass
 # with nothing to repair writes its database unchanged.
-ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl $(TIMING_SCRIPTS)
+ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
 
 $(ECO_FUNC_DB).sha256: $(ROUTED_DB) $(SDC_FILE) $(ECO_SCRIPTS)
 $(ECO_FUNC_DB): export ECO_MODE = func
@@ -152,7 +157,7 @@ $(ECO_DB): export ECO_MODE = shift
 $(ECO_DB): $(ECO_DB).sha256
 	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_shift.log)
 
-$(FINAL_DEF).sha256: $(ECO_DB) flow/final.tcl $(TIMING_SCRIPTS)
+$(FINAL_DEF).sha256: $(ECO_DB) flow/final.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
 $(FINAL_DEF): $(FINAL_DEF).sha256
 	$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log)
 
@@ -199,11 +204,11 @@ LAYOUT_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 .PHONY: clock-report check-utilization check-topmetal2 check-layout layout-cases
 
-clock-report: $(FINAL_DEF)
+clock-report: $(FINAL_DEF) $(SLOW_SPEF) $(FAST_SPEF)
 	CLOCK_CORNER=fast CLOCK_REPORT=$(FLOW_REPORTS)/clock_fast.rpt DEF_FILE=$(FINAL_DEF) \
-	  SPEF_FILE=$(FINAL_FAST_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_fast.log 2>&1
+	  SPEF_FILE=$(FAST_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_fast.log 2>&1
 	CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_REPORTS)/clock_slow.rpt DEF_FILE=$(FINAL_DEF) \
-	  SPEF_FILE=$(FINAL_SLOW_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_slow.log 2>&1 \
+	  SPEF_FILE=$(SLOW_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_slow.log 2>&1 \
 	  || { cat $(FLOW_REPORTS)/clock_slow.rpt; exit 1; }
 	cat $(FLOW_REPORTS)/clock_slow.rpt
 
@@ -211,18 +216,18 @@ clock-report: $(FINAL_DEF)
 # pins and the scan_clk tree in shift
 .PHONY: port-window clock-report-shift
 
-port-window: $(FINAL_DEF)
+port-window: $(FINAL_DEF) $(SLOW_SPEF) $(FAST_SPEF)
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	WINDOW_CORNER=slow WINDOW_REPORT=$(FLOW_REPORTS)/div_sync_slow.rpt DEF_FILE=$(FINAL_DEF) \
-	  SPEF_FILE=$(FINAL_SLOW_SPEF) openroad -exit scripts/port_window.tcl > $(FLOW_LOGS)/div_sync_slow.log 2>&1
+	  SPEF_FILE=$(SLOW_SPEF) openroad -exit scripts/port_window.tcl > $(FLOW_LOGS)/div_sync_slow.log 2>&1
 	WINDOW_CORNER=fast WINDOW_REPORT=$(FLOW_REPORTS)/div_sync_fast.rpt DEF_FILE=$(FINAL_DEF) \
-	  SPEF_FILE=$(FINAL_FAST_SPEF) openroad -exit scripts/port_window.tcl > $(FLOW_LOGS)/div_sync_fast.log 2>&1
+	  SPEF_FILE=$(FAST_SPEF) openroad -exit scripts/port_window.tcl > $(FLOW_LOGS)/div_sync_fast.log 2>&1
 	cat $(FLOW_REPORTS)/div_sync_slow.rpt $(FLOW_REPORTS)/div_sync_fast.rpt
 
-clock-report-shift: $(FINAL_DEF)
+clock-report-shift: $(FINAL_DEF) $(SLOW_SPEF) $(FAST_SPEF)
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	CLOCK_MODE=shift CLOCK_REPORT=$(FLOW_REPORTS)/clock_shift.rpt DEF_FILE=$(FINAL_DEF) \
-	  SPEF_FILE=$(FINAL_SLOW_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_shift.log 2>&1
+	  SPEF_FILE=$(SLOW_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_shift.log 2>&1
 	cat $(FLOW_REPORTS)/clock_shift.rpt
 
 check-utilization: $(FINAL_DEF)
@@ -247,7 +252,7 @@ layout-cases: $(STITCHED_DB)
 	  FLOW_BUILD=$(CLOCK_CASE) -o $(CLOCK_CASE)/results/stitched.odb > $(CLOCK_CASE).build.log 2>&1
 	$(call expect_failure,$(CLOCK_CASE).log,outside 2.2 to 2.7, \
 	  $(MAKE) --no-print-directory clock-report FLOW_BUILD=$(CLOCK_CASE) \
-	    -o $(CLOCK_CASE)/results/final.def)
+	    VIEWS_DIR=$(CLOCK_CASE)/views -o $(CLOCK_CASE)/results/final.def)
 	$(PYTHON) tests/cases/gds/topmetal2_strap.py $(LAYOUT_CASES)/topmetal2_strap.gds
 	$(call expect_failure,$(LAYOUT_CASES)/topmetal2.log,shapes on TopMetal2, \
 	  $(PYTHON) scripts/check_topmetal2.py $(LAYOUT_CASES)/topmetal2_strap.gds)
@@ -290,32 +295,58 @@ flow-cases: $(SYNTH_NETLIST)
 # Hand-off views
 # =============================================================================
 
-VIEWS_DIR      = build/views
 VIEW_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES     = func shift
 VIEW_LEF       = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_NETLIST   = $(VIEWS_DIR)/$(DESIGN_NAME).v
+VIEW_CHIP_SDC  = $(VIEWS_DIR)/$(DESIGN_NAME)_chip.sdc
 VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEW_COPIES    = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.v .spef .gds) \
-                 $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
+VIEW_SPEFS     = $(CORNER_SPEFS)
+VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                   $(VIEWS_DIR)/$(mode)_$(corner).sdc))
+VIEW_COPIES    = $(VIEW_NETLIST) $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEW_CHIP_SDC) \
                  $(VIEWS_DIR)/clock_slow.rpt $(VIEWS_DIR)/clock_fast.rpt
-VIEW_INPUTS    = $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME).spef $(SDC_FILE) flow/views.tcl
+VIEW_CHECKS    = $(VIEWS_DIR)/checks
 
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(ROB_MACRO)_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(COEF_MACRO)_typ_1p20V_25C.lib
 
+# $(call view_libraries,CORNER): the cells' and macros' Liberty of a corner
+view_libraries = $(if $(filter slow_%,$(1)),$(SLOW_LIB_FILES), \
+                   $(if $(filter fast_%,$(1)),$(FAST_LIB_FILES),$(TYP_LIB_FILES)))
+
+# Timing sessions of the open timer, one thread each
+VIEW_STA = sta -no_splash -threads $(VIEW_THREADS) -exit
+
+# $(call view_session,LOG,SETTINGS,SCRIPT): one session, its log shown without warnings
+view_session = ( $(2) $(VIEW_STA) $(3) > $(1) 2>&1; status=$$?; grep -v '^Warning' $(1); exit $$status )
+
 .PHONY: views
-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_COPIES)
+views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_COPIES)
 
 # One session for each corner and one for the abstract, one thread each
 export VIEW_CORNER VIEW_LIBERTY VIEW_ABSTRACT VIEW_SDC VIEW_DEF VIEW_SPEF VIEW_THREADS
 VIEW_THREADS   = 1
 
+# Parasitics of every corner from one extraction of the final layout,
+# scaled as sign-off scales them. OpenROAD extracts them, because the
+# router's own extraction gives other values than sign-off's.
+$(VIEWS_DIR)/work/parasitics.sha256: $(FINAL_DEF) flow/extract_corners.tcl
+$(VIEW_SPEFS) &: $(VIEWS_DIR)/work/parasitics.sha256
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEW_DEF=$(FINAL_DEF) VIEW_SPEF_STEM=$(VIEWS_DIR)/$(DESIGN_NAME) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit flow/extract_corners.tcl \
+	  > $(VIEWS_DIR)/logs/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/extract.log; exit 1; }
+
+# Each timing model from its own corner's parasitics
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_CORNER  = $*
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_LIBERTY = $@
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SDC     = $(VIEWS_DIR)/work/func_$*.sdc
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_DEF     = $(FINAL_DEF)
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SPEF    = $(VIEWS_DIR)/$(DESIGN_NAME).spef
-$(VIEW_LIBS:=.sha256): $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SPEF    = $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef
+$(VIEW_LIBS:=.sha256): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib.sha256: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \
+                       $(FINAL_DEF) $(SDC_FILE) flow/views.tcl
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib.sha256
 	mkdir -p $(VIEWS_DIR)/work
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/$*.log)
@@ -327,40 +358,131 @@ $(VIEW_LEF).sha256: $(FINAL_DEF) flow/views.tcl
 $(VIEW_LEF): $(VIEW_LEF).sha256
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/abstract.log)
 
-# The routed netlist and parasitics are written with the final DEF.
-$(VIEWS_DIR)/$(DESIGN_NAME).v.sha256: $(FINAL_DEF)
-$(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_DIR)/$(DESIGN_NAME).v.sha256
+# The routed netlist is written with the final DEF.
+$(VIEW_NETLIST).sha256: $(FINAL_DEF)
+$(VIEW_NETLIST): $(VIEW_NETLIST).sha256
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_RESULTS)/final.v $@
-
-$(VIEWS_DIR)/$(DESIGN_NAME).spef.sha256: $(FINAL_DEF)
-$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEWS_DIR)/$(DESIGN_NAME).spef.sha256
-	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_SPEF) $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds.sha256: $(FINAL_GDS)
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_DIR)/$(DESIGN_NAME).gds.sha256
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_GDS) $@
 
-$(VIEWS_DIR)/func.sdc.sha256:  constraints/func.sdc
-$(VIEWS_DIR)/shift.sdc.sha256: constraints/shift.sdc
-$(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/%.sdc.sha256
+$(VIEW_CHIP_SDC).sha256: constraints/chip.sdc
+$(VIEW_CHIP_SDC): $(VIEW_CHIP_SDC).sha256
 	mkdir -p $(VIEWS_DIR)
-	cp constraints/$(@F) $@
+	cp constraints/chip.sdc $@
+
+# Stand-alone constraints of each mode at each corner, in which the port
+# budgets' reference registers are replaced by their clock arrivals
+define view_sdc_rule
+$(VIEWS_DIR)/$(1)_$(2).sdc.sha256: constraints/$(1).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
+                                   $(VIEW_NETLIST) scripts/write_standalone_sdc.tcl
+$(VIEWS_DIR)/$(1)_$(2).sdc: $(VIEWS_DIR)/$(1)_$(2).sdc.sha256
+	mkdir -p $(VIEWS_DIR)/work $(VIEWS_DIR)/logs
+	VIEW_CORNER=$(2) VIEW_SOURCE_SDC=constraints/$(1).sdc VIEW_OUTPUT_SDC=$$@ \
+	VIEW_LIB_FILES="$(call view_libraries,$(2))" VIEW_NETLIST=$(VIEW_NETLIST) \
+	VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef VIEW_SLACKS=$(VIEWS_DIR)/work/$(1)_$(2).slacks \
+	  $(VIEW_STA) scripts/write_standalone_sdc.tcl > $(VIEWS_DIR)/logs/$(1)_$(2)_sdc.log 2>&1 \
+	  || { grep -v ^Warning $(VIEWS_DIR)/logs/$(1)_$(2)_sdc.log | tail -20; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call view_sdc_rule,$(mode),$(corner)))))
 
 # The clock report fails where a slow-corner target is missed. Its reports
 # are kept then, to be read.
 .PRECIOUS: $(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt
-$(FLOW_REPORTS)/clock_reports.sha256: $(FINAL_DEF) scripts/clock_report.tcl
+$(FLOW_REPORTS)/clock_reports.sha256: $(FINAL_DEF) $(SLOW_SPEF) $(FAST_SPEF) scripts/clock_report.tcl
 $(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt &: $(FLOW_REPORTS)/clock_reports.sha256
-	$(MAKE) --no-print-directory clock-report -o $(FINAL_DEF)
+	$(MAKE) --no-print-directory clock-report -o $(FINAL_DEF) -o $(SLOW_SPEF) -o $(FAST_SPEF)
 
 $(VIEWS_DIR)/clock_slow.rpt.sha256: $(FLOW_REPORTS)/clock_slow.rpt
 $(VIEWS_DIR)/clock_fast.rpt.sha256: $(FLOW_REPORTS)/clock_fast.rpt
 $(VIEWS_DIR)/clock_%.rpt: $(VIEWS_DIR)/clock_%.rpt.sha256
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_REPORTS)/$(@F) $@
+
+# Checks of the views
+
+.PHONY: views-check model-arcs views-sdc-check chip-ports views-cases
+views-check: model-arcs views-sdc-check chip-ports
+
+# Port arcs of each model against the routed netlist with the same corner's
+# parasitics
+VIEW_ARC_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/arcs_netlist_$(corner).tsv \
+                   $(VIEW_CHECKS)/arcs_model_$(corner).tsv)
+
+$(VIEW_CHECKS)/arcs_netlist_%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEW_NETLIST) \
+                                   $(SDC_FILE) scripts/model_arcs.tcl
+	mkdir -p $(@D)
+	ARC_SOURCE=netlist ARC_LIB_FILES="$(call view_libraries,$*)" ARC_NETLIST=$(VIEW_NETLIST) \
+	ARC_SDC=$(SDC_FILE) ARC_SPEF=$< ARC_OUTPUT=$@ \
+	  $(VIEW_STA) scripts/model_arcs.tcl > $(basename $@).log 2>&1 \
+	  || { grep -v ^Warning $(basename $@).log | tail -20; exit 1; }
+
+$(VIEW_CHECKS)/arcs_model_%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEW_NETLIST) scripts/model_arcs.tcl
+	mkdir -p $(@D)
+	ARC_SOURCE=model ARC_LIB_FILES="$(call view_libraries,$*)" ARC_MODEL=$< \
+	ARC_NETLIST=$(VIEW_NETLIST) ARC_WORK=$(@D) ARC_OUTPUT=$@ \
+	  $(VIEW_STA) scripts/model_arcs.tcl > $(basename $@).log 2>&1 \
+	  || { grep -v ^Warning $(basename $@).log | tail -20; exit 1; }
+
+model-arcs: $(VIEW_ARC_FILES) scripts/compare_model_arcs.tcl
+	$(foreach corner,$(VIEW_CORNERS), \
+	  tclsh scripts/compare_model_arcs.tcl $(corner) $(VIEW_CHECKS)/arcs_netlist_$(corner).tsv \
+	    $(VIEW_CHECKS)/arcs_model_$(corner).tsv &&) true
+
+# Stand-alone constraints read with the routed netlist at their corner
+views-sdc-check: $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEW_NETLIST) scripts/check_standalone_sdc.tcl
+	mkdir -p $(VIEW_CHECKS)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	  $(call view_session,$(VIEW_CHECKS)/sdc_$(mode)_$(corner).log, \
+	    VIEW_CHECK_SDC=$(VIEWS_DIR)/$(mode)_$(corner).sdc VIEW_NETLIST=$(VIEW_NETLIST) \
+	    VIEW_LIB_FILES="$(call view_libraries,$(corner))" \
+	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef \
+	    VIEW_SLACKS=$(VIEWS_DIR)/work/$(mode)_$(corner).slacks, \
+	    scripts/check_standalone_sdc.tcl) &&)) true
+
+# Divided-clock ports in a small chip, with the chip constraints of the views
+CHIP_CASE = tests/cases/chip
+
+chip-ports: $(VIEW_LIBS) $(VIEW_CHIP_SDC) scripts/check_chip_ports.tcl
+	mkdir -p $(VIEW_CHECKS)
+	$(foreach corner,$(VIEW_CORNERS), \
+	  $(call view_session,$(VIEW_CHECKS)/chip_$(corner).log, \
+	    CHIP_LIB_FILES="$(call view_libraries,$(corner))" \
+	    CHIP_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib CHIP_NETLIST=$(CHIP_CASE)/chip.v \
+	    CHIP_SDC=$(CHIP_CASE)/chip.sdc CHIP_FRAGMENT=$(VIEW_CHIP_SDC), \
+	    scripts/check_chip_ports.tcl) &&) true
+
+# Bad inputs that the checks of the views must stop: a model of another
+# corner, constraints that still source sign-off's procedures, an output
+# left without a budget, and a chip session without the divided clocks'
+# phase
+VIEW_CASES   = $(VIEW_CHECKS)/cases
+VIEW_BAD_SDC = $(VIEW_CASES)/func_slow_1p08V_125C.sdc
+
+views-cases: $(VIEW_ARC_FILES) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_NETLIST)
+	rm -rf $(VIEW_CASES)
+	mkdir -p $(VIEW_CASES)
+	$(call expect_failure,$(VIEW_CASES)/wrong_corner.log,differs by more than, \
+	  tclsh scripts/compare_model_arcs.tcl slow_1p08V_125C \
+	    $(VIEW_CHECKS)/arcs_netlist_slow_1p08V_125C.tsv $(VIEW_CHECKS)/arcs_model_typ_1p20V_25C.tsv)
+	$(call expect_failure,$(VIEW_CASES)/sourced.log,reads from outside the views, \
+	  VIEW_CHECK_SDC=$(SDC_FILE) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_NETLIST=$(VIEW_NETLIST) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef \
+	    $(VIEW_STA) scripts/check_standalone_sdc.tcl)
+	sed -f tests/cases/views/drop_ready_budget.sed $(VIEWS_DIR)/func_slow_1p08V_125C.sdc > $(VIEW_BAD_SDC)
+	$(call expect_failure,$(VIEW_CASES)/no_budget.log,missing set_output_delay, \
+	  VIEW_CHECK_SDC=$(VIEW_BAD_SDC) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_NETLIST=$(VIEW_NETLIST) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef \
+	    $(VIEW_STA) scripts/check_standalone_sdc.tcl)
+	$(call expect_failure,$(VIEW_CASES)/no_phase.log,wrong edge relation, \
+	  CHIP_LIB_FILES="$(SLOW_LIB_FILES)" CHIP_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.lib \
+	  CHIP_NETLIST=$(CHIP_CASE)/chip.v CHIP_SDC=$(CHIP_CASE)/chip.sdc CHIP_FRAGMENT= \
+	    $(VIEW_STA) scripts/check_chip_ports.tcl)
+	@echo "views cases: every bad input was stopped for its own reason"
 
 # =============================================================================
 # Continuous integration

@@ -175,45 +175,128 @@ window).
 6 Hand-off Files
 ================
 
-The views of the routed block are built from the final layout with
-``make views``. The files handed over are listed below.
+The views of the routed block are built from the final layout, after the
+ECO stage, with ``make views``, and checked with ``make views-check``. The
+files handed over are listed below.
 
 .. table::
 
-   ===============================  ==============================================
-   File                             Contents
-   ===============================  ==============================================
-   ``difrx.gds``                    Layout, with the standard cells and SRAMs
-   ``difrx.lef``                    Abstract, 2058.72 by 1840.86 um, with pins,
-                                    obstructions on Metal1 to TopMetal1 and
-                                    antenna data
-   ``difrx_slow_1p08V_125C.lib``    Timing model, slow corner
-   ``difrx_typ_1p20V_25C.lib``      Timing model, typical corner
-   ``difrx_fast_1p32V_m40C.lib``    Timing model, fast corner
-   ``difrx.v``                      Routed netlist
-   ``difrx.spef``                   Parasitics of the routed netlist
-   ``func.sdc``                     Constraints of the functional mode
-   ``shift.sdc``                    Constraints of the scan shift mode
-   ``clock_slow.rpt``               Measured insertion delay, skew, margins
-                                    and latency differences, slow corner,
-                                    judged
-   ``clock_fast.rpt``               The same at the fast corner, not judged
-   ===============================  ==============================================
+   ================================  ==============================================
+   File                              Contents
+   ================================  ==============================================
+   ``difrx.gds``                     Layout, with the standard cells and SRAMs
+   ``difrx.lef``                     Abstract, 2058.72 by 1840.86 um, with pins,
+                                     obstructions on Metal1 to TopMetal1 and
+                                     antenna data
+   ``difrx_<corner>.lib``            Timing model of each corner, written from
+                                     that corner's parasitics
+   ``difrx_<corner>.spef``           Parasitics of the routed netlist at each
+                                     corner
+   ``difrx.v``                       Routed netlist
+   ``func_<corner>.sdc``             Stand-alone constraints of the functional
+                                     mode at each corner
+   ``shift_<corner>.sdc``            The same for the scan shift mode
+   ``difrx_chip.sdc``                Chip constraints for the divided-clock ports
+                                     of the timing models
+   ``clock_slow.rpt``                Measured insertion delay, skew, margins
+                                     and latency differences, slow corner,
+                                     judged
+   ``clock_fast.rpt``                The same at the fast corner, not judged
+   ================================  ==============================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+parasitics of every corner come from one extraction of the final layout with
+the kit's rules. The capacitance is scaled by 1.12 at the slow corner
+(maximum RC) and by 0.88 at the fast corner (minimum RC), with resistance as
+extracted, as sign-off does.
+
+6.1 Timing Models
+-----------------
 
 The timing models describe the functional mode, with ``test_mode`` and
 ``scan_en`` held at 0, so these two ports and ``scan_clk`` have no arcs. Scan
-shift is timed on the netlist and parasitics with ``shift.sdc``. Each model
-gives the insertion delays of ``clk_core`` and ``clk_mac`` as clock tree
-arcs. The models contain no derates and no input drivers, so the chip applies
-its own to the block's instance as to any cell.
+shift is timed on the netlist and parasitics with ``shift_<corner>.sdc``.
+Each model gives the insertion delays of ``clk_core`` and ``clk_mac`` as
+clock tree arcs. The models contain no derates and no input drivers, so the
+chip applies its own to the block's instance as to any cell. The reset
+inputs have setup arcs against ``clk_core`` and ``clk_mac`` in place of the
+8 ns bound of the constraints, because the models carry no path exceptions.
 
-The sample port and the register port are clocked inside the block by
-``clk_div2`` and ``clk_div4``, which a model cannot name. Their arcs are
-referred to ``clk_core``, so the chip's timer gives these paths one
-``clk_core`` period, where ``func.sdc`` allows two and four. The reset inputs
-have setup arcs against ``clk_core`` and ``clk_mac`` in place of the 8 ns
-bound of ``func.sdc``, because the models carry no path exceptions.
+``make model-arcs`` compares the clock-to-output, setup and hold arcs of a
+few ports of each model (``smp_data[0]``, ``smp_valid``, ``reg_rdata[0]``,
+``reg_ack``, ``s_axis_tready``, ``s_axis_tdata[0]``, ``reg_req``,
+``reg_wdata[0]`` and ``div_sync``) with a timing session of the routed
+netlist and the same corner's parasitics, and fails on a difference over
+10 ps.
 
-The parasitics come from one extraction at nominal wire values, and all three
-timing models were written from them. Sign-off extracts the slow corner with
-maximum and the fast corner with minimum wire values.
+6.2 Divided-Clock Ports
+-----------------------
+
+Inside the block, the sample port runs on ``clk_div2`` and the register port
+on ``clk_div4``, and the models refer both ports' arcs to ``clk_core``. The
+block launches ``smp_data``, ``smp_valid`` and ``smp_fill`` only at the
+``clk_core`` edges where its ``clk_div2`` rises. It launches ``reg_ack`` and
+``reg_rdata``, and captures ``reg_req``, ``reg_we``, ``reg_addr`` and
+``reg_wdata``, only where its ``clk_div4`` rises. Once ``div_sync`` has
+aligned the dividers (section 2), these are the edges where the neighbours'
+divided clocks rise. Chip timing with the models must therefore time these
+ports at the divided clocks' edges, and not at the next ``clk_core`` edge.
+
+``difrx_chip.sdc`` does this. It is read after the chip's clocks are
+created, with three Tcl variables set: ``difrx_instances`` (the instance
+paths), ``difrx_div2_clock`` (the chip clock of the sample port's registers)
+and ``difrx_div4_clock`` (that of the register port's registers). Both chip
+clocks must be generated from the ``clk_core`` that reaches the block with
+``-divide_by 2`` and ``-divide_by 4``, so that they rise with ``clk_core`` at
+time zero, which is the phase that ``div_sync`` gives them. The multicycle
+paths that it sets are listed below. Each moves the setup check to the
+divided clock's next rising edge and keeps the hold check at the launch edge.
+
+.. table::
+
+   =========================  ==========================  =================  =============
+   Ports                      Path                        Setup              Hold
+   =========================  ==========================  =================  =============
+   ``smp_data``,              model output to a           ``-start 2``       ``-start 1``
+   ``smp_valid``,             ``clk_div2`` register       (16.666 ns)
+   ``smp_fill``
+   ``reg_ack``,               model output to a           ``-start 4``       ``-start 3``
+   ``reg_rdata``              ``clk_div4`` register       (33.332 ns)
+   ``reg_req``, ``reg_we``,   ``clk_div4`` register to    ``-end 4``         ``-end 3``
+   ``reg_addr``,              model input                 (33.332 ns)
+   ``reg_wdata``
+   =========================  ==========================  =================  =============
+
+In flat timing with the routed netlist, the block's own generated clocks
+give these relations, and ``difrx_chip.sdc`` is not read. ``make chip-ports``
+times a small chip (tests/cases/chip) in which the slow, typical and fast
+models meet launch and capture registers on a chip divider of ``clk_core``,
+and checks each port path's edge relation and slack. Without
+``difrx_chip.sdc`` the same session fails on six paths with the wrong edge
+relation (``make views-cases``).
+
+6.3 Hand-off Constraints
+------------------------
+
+``func_<corner>.sdc`` and ``shift_<corner>.sdc`` time the block alone, with
+the routed netlist and the parasitics of the same corner. The port budgets of
+the source constraints count from the clock's arrival at the register
+nearest the mean arrival. In these files that arrival is resolved at the
+file's corner: it is added to each input delay and taken from each output
+delay, the late arrival for ``-max`` and the early one for ``-min``. Each file
+lists its reference registers with their arrivals, holds only for its own
+corner and this layout, and reads no other file. ``make views-sdc-check``
+reads each with the netlist, requires every port to be constrained, and
+compares every port's setup and hold slack with the source constraints
+within 2 ps.
+
+With the models, none of the block's constraints are read. The models carry
+the port arcs and the clock tree arcs, and the chip adds ``difrx_chip.sdc``.
+In flat timing with the netlist and each corner's parasitics read for the
+instance (``read_spef -path``), the chip's own paths replace the port budgets,
+so the ``set_input_delay`` and ``set_output_delay`` commands are not applied.
+The rest of the file is applied for each instance, with the block's clock
+names mapped to the chip's: the generated ``clk_div2`` and ``clk_div4`` on the
+divider gates with the chip's ``clk_core`` as source, the case analysis on
+``test_mode`` and ``scan_en``, and the bounds on the resets and on the
+crossings between ``clk_mac`` and the core clocks.

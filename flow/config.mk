@@ -123,10 +123,6 @@ export ANTENNA_RATIO_MARGIN  = 10
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export EXTRACTION_RULES_FILE = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
-# Capacitance of the maximum-RC and minimum-RC corners against the nominal
-# extraction, as sign-off scales it
-export EXTRACTION_SLOW_CAP_SCALE = 1.12
-export EXTRACTION_FAST_CAP_SCALE = 0.88
 
 # =============================================================================
 # ECO

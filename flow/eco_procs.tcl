@@ -6,24 +6,21 @@
 # Parasitics
 # =============================================================================
 
-# One nominal extraction, with copies whose capacitance is scaled for the
-# maximum-RC (slow) and minimum-RC (fast) corners, as sign-off extracts.
+# The parasitics of the slow (maximum-RC) and fast (minimum-RC) corners, as
+# sign-off extracts them. OpenROAD extracts them from a DEF of the session's
+# layout, since the router's own extraction reads up to 0.04 ns less clock
+# insertion delay than sign-off's.
 proc extract_corners {prefix} {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_FILE)
-  write_spef $prefix.spef
-  set source [open $prefix.spef]
-  set text [read $source]
-  close $source
-  foreach {corner scale} [list slow $::env(EXTRACTION_SLOW_CAP_SCALE) fast $::env(EXTRACTION_FAST_CAP_SCALE)] {
-    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
-    if {$count != 1} {
-      error "$prefix.spef: no C_UNIT line of 1 PF to scale"
-    }
-    set output [open ${prefix}_$corner.spef w]
-    puts -nonewline $output $scaled
-    close $output
+  write_def ${prefix}_extract.def
+  set ::env(VIEW_DEF)       ${prefix}_extract.def
+  set ::env(VIEW_SPEF_STEM) $prefix
+  set ::env(VIEW_CORNERS)   {slow fast}
+  set ::env(VIEW_THREADS)   $::env(NUM_CORES)
+  exec openroad -no_splash -no_init -exit flow/extract_corners.tcl > $prefix.extract.log 2>@1
+  foreach corner {slow fast} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
+  file delete ${prefix}_extract.def
 }
 
 # Worst slack over every path group
