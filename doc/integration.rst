@@ -74,10 +74,10 @@ register ``u_clkrst/sync_sampled``, which is clocked through the block's own
 ``clk_core`` tree. Its setup and hold window at the block's pin is listed
 below, in ns after the ``clk_core`` rising edge at the block's pin. It
 contains the constraints' derates and ``sg13g2_buf_4`` driver at the pin, and
-no clock uncertainty, which the chip adds for its own clock. The figures come from
-``make port-window`` on the routed layout that followed run signoff-3 (final
-DEF with sha256 824de79d), with the slow corner's maximum and the fast
-corner's minimum wire values.
+no clock uncertainty, which the chip adds for its own clock. The figures
+come from ``make port-window`` on the layout of run signoff-4 (final DEF
+with sha256 8511b76d), with the slow corner's maximum and the fast corner's
+minimum wire values.
 
 .. table::
 
@@ -85,14 +85,14 @@ corner's minimum wire values.
    Corner  Stable from  Stable until  Pin to          ``clk_core`` at
                                       register        the register
    ======  ===========  ============  ==============  =================
-   slow    1.358 ns     1.751 ns      0.440 to 0.486  2.452 ns
-   fast    0.563 ns     0.714 ns      0.165 to 0.191  0.987 ns
+   slow    1.393 ns     1.788 ns      0.439 to 0.485  2.489 ns
+   fast    0.610 ns     0.766 ns      0.166 to 0.192  1.039 ns
    ======  ===========  ============  ==============  =================
 
 The window lies after the edge at the pin because the block's tree delays
 ``clk_core`` by more than the input path. Over both corners, ``div_sync``
-must be stable from 0.563 ns to 1.751 ns after each ``clk_core`` edge at the
-pin, and may change in the remaining 7.145 ns of the period. The timing
+must be stable from 0.610 ns to 1.788 ns after each ``clk_core`` edge at the
+pin, and may change in the remaining 7.155 ns of the period. The timing
 models carry setup and hold arcs of ``div_sync`` against ``clk_core``,
 through which the chip's timer checks this window.
 
@@ -148,7 +148,7 @@ by ``scan_clk`` at 25 MHz. The 8 chains run from ``scan_in[i]`` to
 operation.
 
 The chains are listed below with their lengths, as stitched in the flow and
-shifted in simulation in run signoff-3. Each chain lies in one tree of the
+shifted in simulation in run signoff-4. Each chain lies in one tree of the
 functional mode, so it needs no lockup latch, and in shift every tree is fed
 by ``scan_clk`` through its root multiplexer.
 
@@ -168,7 +168,7 @@ by ``scan_clk`` through its root multiplexer.
    =====  ===========  ============  =====  ======================
 
 A full load takes 838 ``scan_clk`` cycles, 33.52 us at 25 MHz. In shift,
-``scan_clk`` reaches its 5,940 sinks 2.879 to 3.527 ns after its pin at the
+``scan_clk`` reaches its 5,940 sinks 2.887 to 3.546 ns after its pin at the
 slow corner (``make clock-report-shift``, same layout as the divider sync
 window).
 
