@@ -21,7 +21,7 @@ The specification limits the static drop to 2% of the 1.2 V supply on each
 rail, counted from the chip's supply to the cells. Drops of the chip's grid
 and the block's grid add, so the limit is shared between the two levels. The
 block's own drop was measured with ideal supplies at its 27 TopMetal1 pin
-shapes of each rail, in run signoff-3 (``make -k signoff``). The budget at
+shapes of each rail, in run signoff-4 (``make -k signoff``). The budget at
 the block's pins is listed below.
 
 .. table::
@@ -35,8 +35,7 @@ the block's pins is listed below.
    ============================================  ================  ==========
 
 The chip's grid must hold every TopMetal1 supply pin of the block within
-23.25 mV of the supply. This share will change when the block's drop is
-measured again.
+23.25 mV of the supply.
 
 1.2 Metal fill
 --------------

@@ -14,3 +14,7 @@ route-4,final,0.314,0.000,0.043,0,0,2070536,"scan ports timed against their chai
 signoff-2,signoff,,,,,,,"transitional: mutants and gatesim failed on ppm_slow, whose vectors changed during the run; stopped in DRC"
 signoff-3,signoff,0.314,0.000,0.043,0,0,2070536,"SIGNOFF PASS from a clean checkout of 705a73e; 29 checks passed"
 bench-1,bench,,,,,,,"12 runs pass; mutants 93.3% and 90.0% in control logic; coverage 98.2% lines, 97.3% branches"
+eco-1,eco,0.439,0.000,0.091,0,0,,"ECO on sign-off's parasitics: clk_div2 SRAM pin delayed, clk_core and clk_mac lines shortened; every clock sink 0.115 ns or more inside its window"
+bench-2,bench,,,,,,,"reset sweeps (450 points), CNT_LATE saturation and random starts outside CI; mutants 96.7% and 90.0%; coverage 98.5%, 97.5%"
+loop-1,loop,,,,,,,"LOOP_KP 64, LOOP_KI 16: model and RTL settle within 10 ppm of +-100 ppm senders by packet 2,790 and hold through 16 lost packets"
+signoff-4,signoff,0.422,0.000,0.094,0,0,2070623,"SIGNOFF PASS from a clean clone of c3fc583 with the outline goal; 29 checks and every own check passed"
