@@ -19,3 +19,4 @@ bench-2,bench,,,,,,,"reset sweeps (450 points), CNT_LATE saturation and random s
 loop-1,loop,,,,,,,"LOOP_KP 64, LOOP_KI 16: model and RTL settle within 10 ppm of +-100 ppm senders by packet 2,790 and hold through 16 lost packets"
 signoff-4,signoff,0.422,0.000,0.094,0,0,2070623,"SIGNOFF PASS from a clean clone of c3fc583 with the outline goal; 29 checks and every own check passed"
 views-1,views,,,,,,,"Liberty, SPEF and stand-alone SDC per corner from the signoff-4 layout; model arcs within 4.1 ps of the netlist; chip session at true edges, fails on six paths without the chip SDC"
+release-1,release,0.422,0.000,0.094,0,0,2070623,"signoff --release on 5de094f with the signoff-4 layout: SIGNOFF PASS, 30 checks, record compared; release 1.0"
