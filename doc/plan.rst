@@ -742,7 +742,9 @@ not covered.
 The RTL is frozen from commit e23e20a, the last change to rtl/, which
 removed a reorder-buffer read in the playout's stop cycle. The freeze fixes
 the outline derived in section 7: a die of 2058.72 by 1840.86 um and a core
-of 2028.00 by 1810.62 um, aspect ratio 1.12. A later RTL change needs a
+of 2028.00 by 1810.62 um, aspect ratio 1.12. The specification's limits
+hold it as a goal on the die area of at most 3,790,000 um2, which sign-off
+judges. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message, and CI runs the coverage check from the freeze on.
 
