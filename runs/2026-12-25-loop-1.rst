@@ -176,3 +176,38 @@ was not modelled. The arrival times carry only the bench's own rounding to
 narrower loop than ``LOOP_KI`` = 1 can damp critically (specification,
 section 6.5.2). The existing ppm runs were regenerated unchanged and passed
 in the sign-off bench (``--only bench``).
+
+7 Offset between Model and RTL
+==============================
+
+After release 1.0 the cause of the two-sample offset between the model's
+and the RTL's loop errors was traced in scratch copies of the testbench and
+the model, without changing a committed file. At the first pair (packet 3)
+the RTL has pushed sample index i = 180 and the model i = 182, while f, the
+NCO phase and Lp agree (16, 0 and 0). With the FIFO full, i - f counts the
+samples drawn by the resampler, 164 in the RTL and 166 in the model, so the
+loop errors differ by exactly 133,334 ps. The RTL draws its first sample 13
+``clk_core`` cycles later than the model, as listed below.
+
+.. table::
+
+   =======  ==========================================================
+   Cycles   Cause in the RTL
+   =======  ==========================================================
+   1        registered compare of the de-jitter wait in the playout
+   7        reorder-buffer read and predictor issue ahead of the first
+            push
+   5        write pointer crossing into ``clk_div2`` and the
+            resampler leaving its wait state after the fourth push
+   =======  ==========================================================
+
+The model pushes in the cycle in which it starts playing and attempts the
+first output in the cycle in which the FIFO reaches four samples. It also
+counts f at the attempt, where the RTL's write-side occupancy sees a pop
+about 3 cycles later. Neither side breaks the specification, which gives no
+bound on these latencies (sections 6.3 and 6.7) and does not say whether f
+is the write side's or the read side's count (section 6.5). A scratch model
+with the three RTL latencies gave the RTL's first loop error exactly and
+brought the 64-pair means within 0.79 and 0.57 ppm of the RTL. The model
+and the specification's text are left as released, and the bench keeps
+comparing the words as averages.
