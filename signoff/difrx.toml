@@ -27,6 +27,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # =============================================================================
 # Macros
 # =============================================================================
@@ -50,6 +54,14 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # =============================================================================
 # Clock-domain crossings
 # =============================================================================
+
+# In test mode the reset synchronizers are bypassed and both resets reach
+# the flops directly. They are held inactive through shift and capture.
+[[crossing]]
+scheme = "static"
+from   = ["rst_core_n", "rst_mac_n"]
+modes  = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed, and rst_core_n and rst_mac_n are held inactive for the whole of every scan pattern, shift and capture"
 
 [[crossing]]
 scheme = "reset"
