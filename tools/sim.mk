@@ -152,10 +152,14 @@ RESET_CROSSINGS  = handover reject return stream_id register coef
 RANDOM_SEEDS     = 1 2 3 4
 RANDOM_TESTS     = resets workload coef
 
+# The bench's latency probes reach inside the RTL, so they are built here
+# and left out of the sign-off runs and of every netlist run.
+BENCH_PROBES     = -DRTL_PROBES
+
 # Each run takes one thread, so make -j4 runs four of them side by side.
 # $(call bench,LOG,ARGUMENTS)
 define bench
-	$(POPPY) sim --top difrx_tb -DFUNCTIONAL -nospecify --threads 1 $(2) > $(1) 2>&1
+	$(POPPY) sim --top difrx_tb -DFUNCTIONAL -nospecify $(BENCH_PROBES) --threads 1 $(2) > $(1) 2>&1
 endef
 
 # $(call bench_pass,LOG,ARGUMENTS)
@@ -176,8 +180,12 @@ endef
 
 RESET_SWEEPS     = $(addprefix reset-sweep-,$(RESET_CROSSINGS))
 RANDOM_STARTS    = $(foreach seed,$(RANDOM_SEEDS),$(addprefix random-start-$(seed)-,$(RANDOM_TESTS)))
+BENCH_TESTS     := $(patsubst +test=%,%,$(shell $(PYTHON) -c \
+                     'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
+LATENCY_RUNS     = $(addprefix latency-,$(BENCH_TESTS))
 
-.PHONY: reset-sweeps $(RESET_SWEEPS) late-saturation random-start $(RANDOM_STARTS) bench-cases
+.PHONY: reset-sweeps $(RESET_SWEEPS) late-saturation random-start $(RANDOM_STARTS) bench-latency \
+        $(LATENCY_RUNS) bench-cases
 
 # Every edge of each crossing's window, for rst_core_n, rst_mac_n and both
 reset-sweeps: $(RESET_SWEEPS)
@@ -202,15 +210,30 @@ $(RANDOM_STARTS): random-start-%: $(SIM_CELLS)
 	  --two-state=random:$(word 1,$(subst -, ,$*)) --two-state-module difrx \
 	  +test=$(word 2,$(subst -, ,$*)))
 
-# Slot ownership kept across rst_mac_n must fail the sweep of the handover,
-# and counters left out of reset must fail from a random start.
-BENCH_CASE_RTL   = $(BENCH_CASES)/rtl_owned $(BENCH_CASES)/rtl_counters
+# Every run of the bench, with the predictor and recovery latency of each
+bench-latency: $(LATENCY_RUNS)
+	@grep -H 'INFO latency' $(foreach test,$(BENCH_TESTS),$(BENCH_LOGS)/latency_$(test).log)
+	@echo "bench latency: every run passed within the predictor and recovery limits"
 
-bench-cases: $(SIM_CELLS) tests/cases/resets/owned_on_core_reset.patch tests/cases/resets/counters_unreset.patch
+$(LATENCY_RUNS): latency-%: $(SIM_CELLS)
+	$(call bench_pass,$(BENCH_LOGS)/latency_$*.log,$(BENCH_FILES) +test=$*)
+	grep 'INFO latency' $(BENCH_LOGS)/latency_$*.log
+
+# Slot ownership kept across rst_mac_n must fail the sweep of the handover,
+# and counters left out of reset must fail from a random start. A prediction
+# flagged a cycle late must fail the loss run, and a recovery loop one flop
+# longer at each end must fail a run with the loop closed.
+BENCH_CASE_RTL   = $(BENCH_CASES)/rtl_owned $(BENCH_CASES)/rtl_counters \
+                   $(BENCH_CASES)/rtl_prediction $(BENCH_CASES)/rtl_word
+
+bench-cases: $(SIM_CELLS) tests/cases/resets/owned_on_core_reset.patch tests/cases/resets/counters_unreset.patch \
+             tests/cases/latency/prediction_late.patch tests/cases/latency/word_late.patch
 	rm -rf $(BENCH_CASES)
 	$(foreach copy,$(BENCH_CASE_RTL),mkdir -p $(copy) && cp --parents $(RTL_SOURCES) $(copy);)
 	patch -s -p1 -d $(BENCH_CASES)/rtl_owned < tests/cases/resets/owned_on_core_reset.patch
 	patch -s -p1 -d $(BENCH_CASES)/rtl_counters < tests/cases/resets/counters_unreset.patch
+	patch -s -p1 -d $(BENCH_CASES)/rtl_prediction < tests/cases/latency/prediction_late.patch
+	patch -s -p1 -d $(BENCH_CASES)/rtl_word < tests/cases/latency/word_late.patch
 	$(call bench_fail,$(BENCH_CASES)/owned.log, \
 	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_owned/,$(RTL_SOURCES)) tb/difrx_tb.sv \
 	  +test=reset_sweep +crossing=handover, \
@@ -219,4 +242,10 @@ bench-cases: $(SIM_CELLS) tests/cases/resets/owned_on_core_reset.patch tests/cas
 	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_counters/,$(RTL_SOURCES)) tb/difrx_tb.sv \
 	  --two-state=random:1 --two-state-module difrx +test=workload, \
 	  at the end of the run)
+	$(call bench_fail,$(BENCH_CASES)/prediction.log, \
+	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_prediction/,$(RTL_SOURCES)) tb/difrx_tb.sv +test=loss, \
+	  predictor latency: prediction 9 clk_core cycles after its issue)
+	$(call bench_fail,$(BENCH_CASES)/word.log, \
+	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_word/,$(RTL_SOURCES)) tb/difrx_tb.sv +test=ppm_fast, \
+	  recovery latency: NCO word 7 clk_div4 cycles after its pair)
 	@echo "bench cases: every bad input was found"
