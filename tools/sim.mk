@@ -221,18 +221,21 @@ $(LATENCY_RUNS): latency-%: $(SIM_CELLS)
 
 # Slot ownership kept across rst_mac_n must fail the sweep of the handover,
 # and counters left out of reset must fail from a random start. A prediction
-# flagged a cycle late must fail the loss run, and a recovery loop one flop
-# longer at each end must fail a run with the loop closed.
+# flagged a cycle late must fail the loss run, and so must the last weight
+# writes a cycle late. A recovery loop one flop longer at each end must fail
+# a run with the loop closed.
 BENCH_CASE_RTL   = $(BENCH_CASES)/rtl_owned $(BENCH_CASES)/rtl_counters \
-                   $(BENCH_CASES)/rtl_prediction $(BENCH_CASES)/rtl_word
+                   $(BENCH_CASES)/rtl_prediction $(BENCH_CASES)/rtl_adaptation $(BENCH_CASES)/rtl_word
 
 bench-cases: $(SIM_CELLS) tests/cases/resets/owned_on_core_reset.patch tests/cases/resets/counters_unreset.patch \
-             tests/cases/latency/prediction_late.patch tests/cases/latency/word_late.patch
+             tests/cases/latency/prediction_late.patch tests/cases/latency/adaptation_late.patch \
+             tests/cases/latency/word_late.patch
 	rm -rf $(BENCH_CASES)
 	$(foreach copy,$(BENCH_CASE_RTL),mkdir -p $(copy) && cp --parents $(RTL_SOURCES) $(copy);)
 	patch -s -p1 -d $(BENCH_CASES)/rtl_owned < tests/cases/resets/owned_on_core_reset.patch
 	patch -s -p1 -d $(BENCH_CASES)/rtl_counters < tests/cases/resets/counters_unreset.patch
 	patch -s -p1 -d $(BENCH_CASES)/rtl_prediction < tests/cases/latency/prediction_late.patch
+	patch -s -p1 -d $(BENCH_CASES)/rtl_adaptation < tests/cases/latency/adaptation_late.patch
 	patch -s -p1 -d $(BENCH_CASES)/rtl_word < tests/cases/latency/word_late.patch
 	$(call bench_fail,$(BENCH_CASES)/owned.log, \
 	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_owned/,$(RTL_SOURCES)) tb/difrx_tb.sv \
@@ -245,6 +248,9 @@ bench-cases: $(SIM_CELLS) tests/cases/resets/owned_on_core_reset.patch tests/cas
 	$(call bench_fail,$(BENCH_CASES)/prediction.log, \
 	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_prediction/,$(RTL_SOURCES)) tb/difrx_tb.sv +test=loss, \
 	  predictor latency: prediction 9 clk_core cycles after its issue)
+	$(call bench_fail,$(BENCH_CASES)/adaptation.log, \
+	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_adaptation/,$(RTL_SOURCES)) tb/difrx_tb.sv +test=loss, \
+	  predictor latency: adaptation 9 clk_core cycles after its issue)
 	$(call bench_fail,$(BENCH_CASES)/word.log, \
 	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_word/,$(RTL_SOURCES)) tb/difrx_tb.sv +test=ppm_fast, \
 	  recovery latency: NCO word 7 clk_div4 cycles after its pair)
