@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include flow/config.mk
+include flow/spares.mk
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
@@ -20,6 +21,7 @@ RTL_SOURCES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 
 export SDC_FILE      = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
+export CAPTURE_SDC_FILE = constraints/capture.sdc
 export SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export FLOW_RESULTS  = $(FLOW_BUILD)/results
 export FLOW_REPORTS  = $(FLOW_BUILD)/reports
@@ -46,7 +48,19 @@ CORNER_SPEFS    = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SLOW_SPEF       = $(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef
 FAST_SPEF       = $(VIEWS_DIR)/$(DESIGN_NAME)_fast_1p32V_m40C.spef
 FINAL_GDS      = $(FLOW_RESULTS)/final.gds
-ROUTED_IMAGE   = $(FLOW_RESULTS)/final.png
+
+# Release 1.1 is an ECO on the final database of release 1.0
+ECO_CAPTURE_DB = $(FLOW_RESULTS)/eco_capture.odb
+SPARES_DB      = $(FLOW_RESULTS)/spares.odb
+RELEASE_DEF    = $(FLOW_RESULTS)/release.def
+UNFILLED_GDS   = $(FLOW_RESULTS)/release_unfilled.gds
+RELEASE_GDS    = $(FLOW_RESULTS)/release.gds
+ROUTED_IMAGE   = $(FLOW_RESULTS)/release.png
+
+# The layout that the checks, the views and sign-off read
+LAYOUT_DEF     ?= $(RELEASE_DEF)
+LAYOUT_GDS     ?= $(RELEASE_GDS)
+LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
 
 # =============================================================================
 # Content stamps
@@ -110,13 +124,16 @@ $(PLACED_IMAGE): $(PLACED_IMAGE).sha256
 # reruns the flow from the stage that it touches.
 TIMING_SCRIPTS = flow/load_corners.tcl flow/timing_report.tcl flow/supply_check.tcl
 
-.PHONY: stitch cts route eco final gds
-stitch: $(STITCHED_DB)
-cts:    $(POST_CTS_DB)
-route:  $(ROUTED_DB)
-eco:    $(ECO_DB)
-final:  $(FINAL_DEF)
-gds:    $(FINAL_GDS) $(ROUTED_IMAGE)
+.PHONY: stitch cts route eco final capture spares release gds
+stitch:  $(STITCHED_DB)
+cts:     $(POST_CTS_DB)
+route:   $(ROUTED_DB)
+eco:     $(ECO_DB)
+final:   $(FINAL_DEF)
+capture: $(ECO_CAPTURE_DB)
+spares:  $(SPARES_DB)
+release: $(RELEASE_DEF)
+gds:     $(RELEASE_GDS) $(ROUTED_IMAGE)
 
 $(STITCHED_DB).sha256: $(PLACED_DEF) flow/scan_stitch.tcl $(PLACE_SCRIPTS)
 $(STITCHED_DB): $(STITCHED_DB).sha256
@@ -158,6 +175,7 @@ $(ECO_DB): $(ECO_DB).sha256
 	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_shift.log)
 
 $(FINAL_DEF).sha256: $(ECO_DB) flow/final.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
+$(FINAL_DEF): export FINAL_STAGE = final
 $(FINAL_DEF): $(FINAL_DEF).sha256
 	$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log)
 
@@ -171,13 +189,56 @@ $(FINAL_GDS): $(FINAL_GDS).sha256
 	CELL_GDS_FILES="$(CELL_GDS_FILES)" klayout -zz -r flow/gds.py > $(FLOW_LOGS)/gds.log 2>&1 \
 	  || { tail -5 $(FLOW_LOGS)/gds.log; exit 1; }
 
-$(ROUTED_IMAGE).sha256: $(FINAL_GDS) flow/routed_image.py
+# =============================================================================
+# Release 1.1 ECO
+# =============================================================================
+
+# The 1.0 layout that the ECO starts from is rebuilt from its scripts, and
+# must equal the released one.
+RELEASE_1_0_DEF_SHA256 = 8511b76d2f9a85d8b9d2693cce2248337c2045b5788c8e8626de75376002c969
+
+.PHONY: check-base
+check-base: $(FINAL_DEF)
+	echo "$(RELEASE_1_0_DEF_SHA256)  $(FINAL_DEF)" | sha256sum --check --quiet \
+	  || { echo "$(FINAL_DEF) differs from the layout of release 1.0"; exit 1; }
+
+# The capture pass of the ECO, then spare cells, then the delivered layout
+$(ECO_CAPTURE_DB).sha256: $(FINAL_DEF) $(CAPTURE_SDC_FILE) $(ECO_SCRIPTS)
+$(ECO_CAPTURE_DB): export ECO_MODE = capture
+$(ECO_CAPTURE_DB): $(ECO_CAPTURE_DB).sha256
+	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_capture.log)
+
+$(SPARES_DB).sha256: $(ECO_CAPTURE_DB) flow/spare_cells.tcl flow/spares.mk flow/supply_check.tcl
+$(SPARES_DB): $(SPARES_DB).sha256
+	$(call layout,flow/spare_cells.tcl,$(FLOW_LOGS)/spare_cells.log)
+
+$(RELEASE_DEF).sha256: $(SPARES_DB) flow/final.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
+$(RELEASE_DEF): export FINAL_STAGE = release
+$(RELEASE_DEF): $(RELEASE_DEF).sha256
+	$(call layout,flow/final.tcl,$(FLOW_LOGS)/release.log)
+
+$(UNFILLED_GDS).sha256: $(RELEASE_DEF) flow/gds.py
+$(UNFILLED_GDS): $(UNFILLED_GDS).sha256
+	DEF_FILE=$(RELEASE_DEF) GDS_FILE=$@ GDS_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	CELL_GDS_FILES="$(CELL_GDS_FILES)" klayout -zz -r flow/gds.py > $(FLOW_LOGS)/release_gds.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/release_gds.log; exit 1; }
+
+# Active, metal and TopMetal1 fill go into the GDS alone, in the block's own
+# cell. The fill script finds the kit's layers by name in its layer map.
+KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+$(RELEASE_GDS).sha256: $(UNFILLED_GDS) flow/fill.py
+$(RELEASE_GDS): $(RELEASE_GDS).sha256
+	GDS_FILE=$(UNFILLED_GDS) FILLED_GDS_FILE=$@ LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) \
+	  klayout -zz -r flow/fill.py > $(FLOW_LOGS)/fill.log 2>&1 || { tail -20 $(FLOW_LOGS)/fill.log; exit 1; }
+
+$(ROUTED_IMAGE).sha256: $(RELEASE_GDS) flow/routed_image.py
 $(ROUTED_IMAGE): $(ROUTED_IMAGE).sha256
-	GDS_FILE=$(FINAL_GDS) IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
+	GDS_FILE=$(RELEASE_GDS) IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
 
 # The README's picture is generated from the routed GDS and committed.
 .PHONY: readme-image
-readme-image: $(FINAL_GDS) flow/routed_image.py
+readme-image: $(RELEASE_GDS) flow/routed_image.py
 	mkdir -p doc/images
 	GDS_FILE=$< IMAGE_FILE=doc/images/difrx_routed.png IMAGE_WIDTH=640 \
 	  klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/readme_image.log 2>&1
@@ -204,47 +265,66 @@ LAYOUT_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 .PHONY: clock-report check-utilization check-topmetal2 check-layout layout-cases
 
-clock-report: $(FINAL_DEF) $(SLOW_SPEF) $(FAST_SPEF)
-	CLOCK_CORNER=fast CLOCK_REPORT=$(FLOW_REPORTS)/clock_fast.rpt DEF_FILE=$(FINAL_DEF) \
+clock-report: $(LAYOUT_DEF) $(SLOW_SPEF) $(FAST_SPEF)
+	CLOCK_CORNER=fast CLOCK_REPORT=$(FLOW_REPORTS)/clock_fast.rpt DEF_FILE=$(LAYOUT_DEF) \
 	  SPEF_FILE=$(FAST_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_fast.log 2>&1
-	CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_REPORTS)/clock_slow.rpt DEF_FILE=$(FINAL_DEF) \
+	CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_REPORTS)/clock_slow.rpt DEF_FILE=$(LAYOUT_DEF) \
 	  SPEF_FILE=$(SLOW_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_slow.log 2>&1 \
 	  || { cat $(FLOW_REPORTS)/clock_slow.rpt; exit 1; }
 	cat $(FLOW_REPORTS)/clock_slow.rpt
 
-# Reports for the integration notes, not judged: the div_sync window at the
-# pins and the scan_clk tree in shift
-.PHONY: port-window clock-report-shift
+# Reports for the integration notes and run records, not judged: the
+# div_sync window at the pins, the scan_clk tree in shift and the worst
+# capture paths between the functional trees
+.PHONY: port-window clock-report-shift capture-report
 
-port-window: $(FINAL_DEF) $(SLOW_SPEF) $(FAST_SPEF)
+# The open timer took over ten minutes for each search between two trees,
+# so the layout tool's timer runs it.
+CAPTURE_REPORTS   = $(FLOW_REPORTS)/capture_slow.rpt $(FLOW_REPORTS)/capture_fast.rpt
+CAPTURE_SPEF_slow = $(SLOW_SPEF)
+CAPTURE_SPEF_fast = $(FAST_SPEF)
+
+capture-report: $(CAPTURE_REPORTS)
+	head -24 $(CAPTURE_REPORTS)
+
+$(FLOW_REPORTS)/capture_%.rpt: export CAPTURE_CORNER = $*
+$(FLOW_REPORTS)/capture_%.rpt: export CAPTURE_REPORT = $@
+$(FLOW_REPORTS)/capture_%.rpt: export SPEF_FILE      = $(CAPTURE_SPEF_$*)
+$(FLOW_REPORTS)/capture_%.rpt: export DEF_FILE       = $(LAYOUT_DEF)
+$(FLOW_REPORTS)/capture_%.rpt: $(LAYOUT_DEF) $(SLOW_SPEF) $(FAST_SPEF) $(CAPTURE_SDC_FILE) \
+                               scripts/capture_paths.tcl
+	mkdir -p $(FLOW_REPORTS)
+	$(call layout,scripts/capture_paths.tcl,$(FLOW_LOGS)/capture_$*.log)
+
+port-window: $(LAYOUT_DEF) $(SLOW_SPEF) $(FAST_SPEF)
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	WINDOW_CORNER=slow WINDOW_REPORT=$(FLOW_REPORTS)/div_sync_slow.rpt DEF_FILE=$(FINAL_DEF) \
+	WINDOW_CORNER=slow WINDOW_REPORT=$(FLOW_REPORTS)/div_sync_slow.rpt DEF_FILE=$(LAYOUT_DEF) \
 	  SPEF_FILE=$(SLOW_SPEF) openroad -exit scripts/port_window.tcl > $(FLOW_LOGS)/div_sync_slow.log 2>&1
-	WINDOW_CORNER=fast WINDOW_REPORT=$(FLOW_REPORTS)/div_sync_fast.rpt DEF_FILE=$(FINAL_DEF) \
+	WINDOW_CORNER=fast WINDOW_REPORT=$(FLOW_REPORTS)/div_sync_fast.rpt DEF_FILE=$(LAYOUT_DEF) \
 	  SPEF_FILE=$(FAST_SPEF) openroad -exit scripts/port_window.tcl > $(FLOW_LOGS)/div_sync_fast.log 2>&1
 	cat $(FLOW_REPORTS)/div_sync_slow.rpt $(FLOW_REPORTS)/div_sync_fast.rpt
 
-clock-report-shift: $(FINAL_DEF) $(SLOW_SPEF) $(FAST_SPEF)
+clock-report-shift: $(LAYOUT_DEF) $(SLOW_SPEF) $(FAST_SPEF)
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	CLOCK_MODE=shift CLOCK_REPORT=$(FLOW_REPORTS)/clock_shift.rpt DEF_FILE=$(FINAL_DEF) \
+	CLOCK_MODE=shift CLOCK_REPORT=$(FLOW_REPORTS)/clock_shift.rpt DEF_FILE=$(LAYOUT_DEF) \
 	  SPEF_FILE=$(SLOW_SPEF) openroad -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_shift.log 2>&1
 	cat $(FLOW_REPORTS)/clock_shift.rpt
 
-check-utilization: $(FINAL_DEF)
-	$(PYTHON) scripts/check_utilization.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+check-utilization: $(LAYOUT_DEF)
+	$(PYTHON) scripts/check_utilization.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
 	  --max-pct $(UTILIZATION_MAX)
 
-check-topmetal2: $(FINAL_GDS)
-	$(PYTHON) scripts/check_topmetal2.py $(FINAL_GDS)
+check-topmetal2: $(LAYOUT_GDS)
+	$(PYTHON) scripts/check_topmetal2.py $(LAYOUT_GDS)
 
-check-layout: clock-report check-utilization check-topmetal2
+check-layout: check-base clock-report check-utilization check-topmetal2
 
 # Bad inputs that the layout checks must stop. The clock case builds the
 # trees again, without delay lines, from this build's stitched layout.
 LAYOUT_CASES = $(FLOW_BUILD)/layout-cases
 CLOCK_CASE   = $(LAYOUT_CASES)/no_delay_line
 
-layout-cases: $(STITCHED_DB)
+layout-cases: $(STITCHED_DB) $(FINAL_DEF)
 	rm -rf $(LAYOUT_CASES)
 	mkdir -p $(CLOCK_CASE)/results
 	cp $(STITCHED_DB) $(CLOCK_CASE)/results/
@@ -252,7 +332,12 @@ layout-cases: $(STITCHED_DB)
 	  FLOW_BUILD=$(CLOCK_CASE) -o $(CLOCK_CASE)/results/stitched.odb > $(CLOCK_CASE).build.log 2>&1
 	$(call expect_failure,$(CLOCK_CASE).log,outside 2.2 to 2.7, \
 	  $(MAKE) --no-print-directory clock-report FLOW_BUILD=$(CLOCK_CASE) \
-	    VIEWS_DIR=$(CLOCK_CASE)/views -o $(CLOCK_CASE)/results/final.def)
+	    LAYOUT_DEF=$(CLOCK_CASE)/results/final.def VIEWS_DIR=$(CLOCK_CASE)/views \
+	    -o $(CLOCK_CASE)/results/final.def)
+	sed -f tests/cases/release/move_one_cell.sed $(FINAL_DEF) > $(LAYOUT_CASES)/moved_cell.def
+	$(call expect_failure,$(LAYOUT_CASES)/base.log,differs from the layout of release 1.0, \
+	  $(MAKE) --no-print-directory check-base FINAL_DEF=$(LAYOUT_CASES)/moved_cell.def \
+	    -o $(LAYOUT_CASES)/moved_cell.def)
 	$(PYTHON) tests/cases/gds/topmetal2_strap.py $(LAYOUT_CASES)/topmetal2_strap.gds
 	$(call expect_failure,$(LAYOUT_CASES)/topmetal2.log,shapes on TopMetal2, \
 	  $(PYTHON) scripts/check_topmetal2.py $(LAYOUT_CASES)/topmetal2_strap.gds)
@@ -296,7 +381,7 @@ flow-cases: $(SYNTH_NETLIST)
 # =============================================================================
 
 VIEW_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES     = func shift
+VIEW_MODES     = func shift capture
 VIEW_LEF       = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEW_NETLIST   = $(VIEWS_DIR)/$(DESIGN_NAME).v
 VIEW_CHIP_SDC  = $(VIEWS_DIR)/$(DESIGN_NAME)_chip.sdc
@@ -304,8 +389,9 @@ VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(
 VIEW_SPEFS     = $(CORNER_SPEFS)
 VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
                    $(VIEWS_DIR)/$(mode)_$(corner).sdc))
+VIEW_SPARES    = $(VIEWS_DIR)/$(DESIGN_NAME)_spare_cells.txt
 VIEW_COPIES    = $(VIEW_NETLIST) $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEW_CHIP_SDC) \
-                 $(VIEWS_DIR)/clock_slow.rpt $(VIEWS_DIR)/clock_fast.rpt
+                 $(VIEWS_DIR)/clock_slow.rpt $(VIEWS_DIR)/clock_fast.rpt $(VIEW_SPARES)
 VIEW_CHECKS    = $(VIEWS_DIR)/checks
 
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -332,10 +418,10 @@ VIEW_THREADS   = 1
 # Parasitics of every corner from one extraction of the final layout,
 # scaled as sign-off scales them. OpenROAD extracts them, because the
 # router's own extraction gives other values than sign-off's.
-$(VIEWS_DIR)/work/parasitics.sha256: $(FINAL_DEF) flow/extract_corners.tcl
+$(VIEWS_DIR)/work/parasitics.sha256: $(LAYOUT_DEF) flow/extract_corners.tcl
 $(VIEW_SPEFS) &: $(VIEWS_DIR)/work/parasitics.sha256
 	mkdir -p $(VIEWS_DIR)/logs
-	VIEW_DEF=$(FINAL_DEF) VIEW_SPEF_STEM=$(VIEWS_DIR)/$(DESIGN_NAME) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	VIEW_DEF=$(LAYOUT_DEF) VIEW_SPEF_STEM=$(VIEWS_DIR)/$(DESIGN_NAME) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit flow/extract_corners.tcl \
 	  > $(VIEWS_DIR)/logs/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/extract.log; exit 1; }
 
@@ -343,31 +429,37 @@ $(VIEW_SPEFS) &: $(VIEWS_DIR)/work/parasitics.sha256
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_CORNER  = $*
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_LIBERTY = $@
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SDC     = $(VIEWS_DIR)/work/func_$*.sdc
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_DEF     = $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_DEF     = $(LAYOUT_DEF)
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: VIEW_SPEF    = $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef
 $(VIEW_LIBS:=.sha256): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib.sha256: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \
-                       $(FINAL_DEF) $(SDC_FILE) flow/views.tcl
+                       $(LAYOUT_DEF) $(SDC_FILE) flow/views.tcl
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib.sha256
 	mkdir -p $(VIEWS_DIR)/work
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/$*.log)
 
 $(VIEW_LEF): VIEW_CORNER   = typ_1p20V_25C
 $(VIEW_LEF): VIEW_ABSTRACT = $@
-$(VIEW_LEF): VIEW_DEF      = $(FINAL_DEF)
-$(VIEW_LEF).sha256: $(FINAL_DEF) flow/views.tcl
+$(VIEW_LEF): VIEW_DEF      = $(LAYOUT_DEF)
+$(VIEW_LEF).sha256: $(LAYOUT_DEF) flow/views.tcl
 $(VIEW_LEF): $(VIEW_LEF).sha256
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/abstract.log)
 
 # The routed netlist is written with the final DEF.
-$(VIEW_NETLIST).sha256: $(FINAL_DEF)
+$(VIEW_NETLIST).sha256: $(LAYOUT_DEF)
 $(VIEW_NETLIST): $(VIEW_NETLIST).sha256
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/final.v $@
+	cp $(LAYOUT_NETLIST) $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds.sha256: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN_NAME).gds.sha256: $(LAYOUT_GDS)
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_DIR)/$(DESIGN_NAME).gds.sha256
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $@
+	cp $(LAYOUT_GDS) $@
+
+# Spare cells with their kinds and places, for metal-only fixes
+$(VIEW_SPARES).sha256: $(LAYOUT_DEF)
+$(VIEW_SPARES): $(VIEW_SPARES).sha256
+	mkdir -p $(VIEWS_DIR)
+	cp $(dir $(LAYOUT_DEF))spare_cells.txt $@
 
 $(VIEW_CHIP_SDC).sha256: constraints/chip.sdc
 $(VIEW_CHIP_SDC): $(VIEW_CHIP_SDC).sha256
@@ -393,9 +485,9 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 # The clock report fails where a slow-corner target is missed. Its reports
 # are kept then, to be read.
 .PRECIOUS: $(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt
-$(FLOW_REPORTS)/clock_reports.sha256: $(FINAL_DEF) $(SLOW_SPEF) $(FAST_SPEF) scripts/clock_report.tcl
+$(FLOW_REPORTS)/clock_reports.sha256: $(LAYOUT_DEF) $(SLOW_SPEF) $(FAST_SPEF) scripts/clock_report.tcl
 $(FLOW_REPORTS)/clock_slow.rpt $(FLOW_REPORTS)/clock_fast.rpt &: $(FLOW_REPORTS)/clock_reports.sha256
-	$(MAKE) --no-print-directory clock-report -o $(FINAL_DEF) -o $(SLOW_SPEF) -o $(FAST_SPEF)
+	$(MAKE) --no-print-directory clock-report -o $(LAYOUT_DEF) -o $(SLOW_SPEF) -o $(FAST_SPEF)
 
 $(VIEWS_DIR)/clock_slow.rpt.sha256: $(FLOW_REPORTS)/clock_slow.rpt
 $(VIEWS_DIR)/clock_fast.rpt.sha256: $(FLOW_REPORTS)/clock_fast.rpt
@@ -497,7 +589,7 @@ views-cases: $(VIEW_ARC_FILES) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_NETLIST)
 
 ci-place: check-floorplan-cases flow-cases check-floorplan early
 
-ci: ci-function ci-place equiv equiv-cases model-check
+ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
 
 # =============================================================================
 # Sign-off
@@ -514,10 +606,10 @@ signoff: signoff-checks signoff-run
 
 signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
                 four-state four-state-cases four-state-netlist \
-                reset-sweeps late-saturation random-start bench-cases \
-                loop-settling loop-settling-rtl
+                reset-sweeps late-saturation random-start bench-latency bench-cases \
+                loop-settling loop-settling-rtl capture-report
 
-signoff-run: $(FINAL_GDS) views
+signoff-run: $(LAYOUT_GDS) views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Lock, design, bench, coverage and mutants of the sign-off command, in a folder of

@@ -2,8 +2,16 @@
 # final.tcl  Routed checks, final database, parasitics and timing
 # -----------------------------------------------------------------------------
 
+# The final stage of release 1.0 reads the ECO's database. The release
+# stage reads the database with spare cells and writes the delivered layout.
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "final"}]
+set inputs {
+  final   eco.odb
+  release spares.odb
+}
+
 source flow/load_corners.tcl
-read_db $::env(FLOW_RESULTS)/eco.odb
+read_db $::env(FLOW_RESULTS)/[dict get $inputs $stage]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -18,9 +26,9 @@ source flow/timing_report.tcl
 check_placement -verbose
 global_connect
 source flow/supply_check.tcl
-check_supplies final
-set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_final.rpt]
-drt::check_drc -output_file $::env(FLOW_REPORTS)/drc_final.rpt
+check_supplies $stage
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_$stage.rpt]
+drt::check_drc -output_file $::env(FLOW_REPORTS)/drc_$stage.rpt
 
 # =============================================================================
 # Results
@@ -28,21 +36,21 @@ drt::check_drc -output_file $::env(FLOW_REPORTS)/drc_final.rpt
 
 # Extraction drops the router's patches, so the database and the DEF are
 # written ahead of it.
-write_db      $::env(FLOW_RESULTS)/final.odb
-write_def     $::env(FLOW_RESULTS)/final.def
-write_verilog $::env(FLOW_RESULTS)/final.v
+write_db      $::env(FLOW_RESULTS)/$stage.odb
+write_def     $::env(FLOW_RESULTS)/$stage.def
+write_verilog $::env(FLOW_RESULTS)/$stage.v
 
 source flow/eco_procs.tcl
-extract_corners $::env(FLOW_RESULTS)/final
+extract_corners $::env(FLOW_RESULTS)/$stage
 
 # =============================================================================
 # Timing on extracted wires
 # =============================================================================
 
-report_slack_by_group final
-report_corner_slack final {slow fast}
+report_slack_by_group $stage
+report_corner_slack $stage {slow fast}
 report_checks -path_delay min -group_path_count 5 -digits 3 \
-  > $::env(FLOW_REPORTS)/hold_final.rpt
-report_clock_skew -digits 3 > $::env(FLOW_REPORTS)/clock_skew_final.rpt
+  > $::env(FLOW_REPORTS)/hold_$stage.rpt
+report_clock_skew -digits 3 > $::env(FLOW_REPORTS)/clock_skew_$stage.rpt
 report_design_area
 puts "antenna violations $antennas"
