@@ -6,7 +6,7 @@ POPPY          ?= poppy
 SIM_BUILD      ?= build/simchk
 SIM_THREADS    ?= 4
 
-$(if $(FINAL_DEF),,$(error tools/sim.mk reads FINAL_DEF, so it is included after the paths))
+$(if $(LAYOUT_DEF),,$(error tools/sim.mk reads LAYOUT_DEF, so it is included after the paths))
 $(if $(RTL_SOURCES),,$(error tools/sim.mk reads RTL_SOURCES, so it is included after the paths))
 
 # =============================================================================
@@ -15,7 +15,7 @@ $(if $(RTL_SOURCES),,$(error tools/sim.mk reads RTL_SOURCES, so it is included a
 
 SIM_CELL_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_SRAM_DIR    = $(SRAM_DIR)/verilog
-SIM_NETLIST    ?= $(FLOW_RESULTS)/final.v
+SIM_NETLIST    ?= $(LAYOUT_NETLIST)
 SIM_CELLS       = $(SIM_BUILD)/cells/sg13g2_stdcell.v
 SIM_MODELS      = $(SIM_CELLS) $(SIM_CELL_DIR)/sg13g2_udp.v \
                   $(SIM_SRAM_DIR)/$(ROB_MACRO).v \
@@ -75,14 +75,14 @@ scan_arguments  = $(SIM_MODELS) $(1) $(SCAN_BENCH) +scan_chains=$(SCAN_CHAIN_LIS
 
 .PHONY: scan-shift scan-shift-cases
 
-scan-shift: $(FINAL_DEF) $(SIM_CELLS) $(SCAN_BENCH)
+scan-shift: $(LAYOUT_DEF) $(SIM_CELLS) $(SCAN_BENCH)
 	$(call sim_pass,scan_shift_tb,$(SCAN_LOG),$(call scan_arguments,$(SIM_NETLIST)), \
 	  all 8 chains passed)
 	grep '^scan shift' $(SCAN_LOG)
 
 # One chain one flop short, and one chain stopped at a flop that feeds
 # itself, each in a copy of the routed netlist
-scan-shift-cases: $(FINAL_DEF) $(SIM_CELLS) $(SCAN_BENCH) tests/cases/scan/break_link.py
+scan-shift-cases: $(LAYOUT_DEF) $(SIM_CELLS) $(SCAN_BENCH) tests/cases/scan/break_link.py
 	rm -rf $(SCAN_CASES)
 	mkdir -p $(SCAN_CASES)
 	$(PYTHON) tests/cases/scan/break_link.py $(SIM_NETLIST) $(SCAN_CHAIN_LIST) \
@@ -131,7 +131,7 @@ four-state-cases: $(RTL_SOURCES) $(SIM_CELLS) $(FOUR_STATE_BENCH) \
 # The routed netlist from X, with its own bad stimulus. The cells carry an
 # unknown clock through to the registers, so without the div_sync pulse the
 # outputs themselves turn unknown.
-four-state-netlist: $(FINAL_DEF) $(SIM_CELLS) $(FOUR_STATE_BENCH)
+four-state-netlist: $(LAYOUT_DEF) $(SIM_CELLS) $(FOUR_STATE_BENCH)
 	$(call sim_pass,four_state_tb,$(NETLIST_LOG), \
 	  -DNETLIST $(SIM_MODELS) $(SIM_NETLIST) $(FOUR_STATE_BENCH), \
 	  no control output or divided clock unknown)
