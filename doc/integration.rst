@@ -6,8 +6,8 @@ DIFRX Integration Notes
 =======================
 
 DIFRX is delivered as a hard block with its GDS, LEF, Liberty views of the
-slow, typical and fast corners, routed netlist, SPEF and the constraints of
-both modes. The modem carries two instances, one for each IF stream. Ports
+slow, typical and fast corners, routed netlist, SPEF, the constraints of
+its three modes and a list of its spare cells. The modem carries two instances, one for each IF stream. Ports
 lie on the edges listed in DIFRX Ports and Registers, section 1, with
 ``clk_core`` in the middle of the north edge. The block uses Metal1 to
 Metal5 for signals and TopMetal1 for its supply straps and pins. TopMetal2
@@ -42,6 +42,21 @@ The chip's grid must hold every TopMetal1 supply pin of the block within
 
 The block is delivered without metal fill. The chip's fill and its density
 check cover the block's area along with the rest of the chip.
+
+1.3 Spare cells
+---------------
+
+The block carries 825 spare cells for metal-only fixes after tape-out, in 75
+clusters on a 180 um grid over the standard-cell area. Each cluster holds
+two inverters, two two-input NAND and two NOR gates, an a21oi and an a22oi,
+a two-input multiplexer, a buffer and a scan flop with reset. Every input is
+tied low through a tie cell of its cluster, so each flop sits in reset with
+its clock and scan enable low, and every output is open. The spare flops are
+on no scan chain and no clock tree. ``difrx_spare_cells.txt`` of the
+hand-off files lists each spare with its cell, kind, place and orientation,
+and each cluster's centre. A fix cuts the spare's inputs from their tie net
+and connects them and the output in metal, and a spare flop used in a fix
+also needs its clock and reset connected.
 
 2 Divider Sync
 ==============
@@ -142,7 +157,8 @@ resumes with a new de-jitter wait.
 ======
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and every flop is clocked
-by ``scan_clk`` at 25 MHz. The 8 chains run from ``scan_in[i]`` to
+by ``scan_clk`` at 25 MHz. In the capture cycle of a pattern ``test_mode`` is
+1 and ``scan_en`` is 0, and every flop is still clocked by ``scan_clk``. The 8 chains run from ``scan_in[i]`` to
 ``scan_out[i]`` on the south edge. ``test_mode`` must be static in functional
 operation.
 
@@ -171,11 +187,63 @@ A full load takes 838 ``scan_clk`` cycles, 33.52 us at 25 MHz. In shift,
 slow corner (``make clock-report-shift``, same layout as the divider sync
 window).
 
+5.1 Stuck-at patterns
+---------------------
+
+A stuck-at pattern is applied in the order below. Every step changes its
+inputs while ``scan_clk`` is low, and each input meets the budget of 40% of
+the ``scan_clk`` period against the mean arrival of ``scan_clk`` at the
+registers, as in both test modes of the constraints.
+
+1. Stop ``clk_core`` and ``clk_mac`` low, hold ``rst_core_n`` and
+   ``rst_mac_n`` high and set ``test_mode`` to 1. The root clock
+   multiplexers are plain multiplexer cells, so ``test_mode`` changes only
+   while every clock input is low, to avoid a short pulse on the trees.
+2. Shift: set ``scan_en`` to 1 and give 838 ``scan_clk`` pulses, with the
+   next pattern on ``scan_in[7:0]`` and the last response read from
+   ``scan_out[7:0]``.
+3. Set ``scan_en`` to 0 and apply the pattern's values to the functional
+   inputs. Primary outputs may be strobed now.
+4. Capture: give one ``scan_clk`` pulse.
+5. Set ``scan_en`` to 1 and continue with step 2 for the next pattern.
+
+The resets reach the flops directly in test mode, since the reset
+synchronizers are bypassed, and both must stay high through shift and
+capture. A pattern generator must hold them at 1 and must not use them as
+clocks or sets. ``clk_core`` and ``clk_mac`` are deselected in test mode and
+have no effect. ``test_mode`` stays 1 for the whole test.
+
+The SRAMs are disabled in both test modes: their read and write enables are
+forced low by ``test_mode``, so they neither write nor read, and their
+outputs keep the last word read before test mode. The registers that load
+SRAM data are therefore unknown after a capture and must be masked: the
+reorder buffer's read capture registers (``u_rob/capture``, 256 flops) and
+the resampler's coefficient registers (``u_resampler/coef_rdata`` and
+``u_resampler/bank``). The SRAMs themselves are not tested by the scan
+patterns.
+
+In capture the divider's clock gates pass ``scan_clk`` only when their
+enables are high, because ``scan_en`` is their test enable. The enables come
+from the divider's own scan flops (``u_clkrst/phase`` and the ``div_sync``
+sampling registers), so a pattern generator must model the two gate cells,
+and the ``clk_div2`` and ``clk_div4`` registers capture only in patterns
+whose loaded divider state enables their gate. The gate's latch is not on a
+chain, and its state follows its enable while ``scan_clk`` is low.
+
+The capture mode (``constraints/capture.sdc``) times every path between scan
+flops through the functional logic on the single ``scan_clk``: within each
+tree and between the ``clk_mac``, ``clk_core``, ``clk_div2`` and
+``clk_div4`` trees, whose paths the functional constraints bound only by a
+maximum delay. It also times the divider gates' enable checks and the inputs
+and outputs against ``scan_clk``. The worst capture paths of the delivered
+layout are listed in run record signoff-5.
+
 6 Hand-off Files
 ================
 
-The views of the routed block are built from the final layout, after the
-ECO stage, with ``make views``, and checked with ``make views-check``. The
+The views of the routed block are built from the delivered layout of
+release 1.1, after the ECO stages and the spare cells, with ``make views``,
+and checked with ``make views-check``. The
 files handed over are listed below.
 
 .. table::
@@ -195,6 +263,10 @@ files handed over are listed below.
    ``func_<corner>.sdc``             Stand-alone constraints of the functional
                                      mode at each corner
    ``shift_<corner>.sdc``            The same for the scan shift mode
+   ``capture_<corner>.sdc``          The same for the capture cycle of a scan
+                                     pattern
+   ``difrx_spare_cells.txt``         Spare cells with their kinds and
+                                     places, for metal-only fixes
    ``difrx_chip.sdc``                Chip constraints for the divided-clock ports
                                      of the timing models
    ``clock_slow.rpt``                Measured insertion delay, skew, margins
@@ -277,7 +349,8 @@ relation (``make views-cases``).
 6.3 Hand-off Constraints
 ------------------------
 
-``func_<corner>.sdc`` and ``shift_<corner>.sdc`` time the block alone, with
+``func_<corner>.sdc``, ``shift_<corner>.sdc`` and ``capture_<corner>.sdc``
+time the block alone, with
 the routed netlist and the parasitics of the same corner. The port budgets of
 the source constraints count from the clock's arrival at the register
 nearest the mean arrival. In these files that arrival is resolved at the

@@ -12,7 +12,10 @@ ones, recovers the sender's sample clock and delivers complex samples at
 two copies, one per IF stream.
 
 The block is built flat as one level, ``difrx``, in IHP SG13G2 at a 120 MHz
-core clock. It holds about 32,000 instances and nine SRAM macros. Samples
+core clock, with nine SRAM macros. It was planned at about 32,000
+instances. The first synthesis gave 44,692 cells at two taps per cycle (run
+synth-1), so the planned size is corrected to about 44,700 cells, and the
+released netlist synthesizes to 44,672 (run signoff-4). Samples
 flow from west to east: the ingress parser writes each packet's payload into
 its slot of the reorder buffer, the playout unit reads the slots in order and
 passes samples, or the concealment unit's predictions for a lost slot, into
@@ -31,7 +34,7 @@ and the testbench use them.
    Level and top module        ``difrx``
    Clocks                      ``clk_core``, ``clk_div2``, ``clk_div4``,
                                ``clk_mac``, ``scan_clk``
-   Modes                       ``func``, ``shift``
+   Modes                       ``func``, ``shift``, ``capture``
    Port prefixes               ``s_axis_`` ingress, ``smp_`` sample output,
                                ``reg_`` register port, ``scan_`` scan
    ==========================  ==================================================
@@ -228,6 +231,14 @@ flop is clocked by ``scan_clk``. The block has full scan in 8 chains
 each within one functional clock tree where possible and with a lockup latch
 where a chain changes tree. The RTL declares the scan ports and ties
 ``scan_out`` low.
+
+In ``capture``, the capture cycle of a scan pattern, ``test_mode`` is 1 and
+``scan_en`` is 0. Every flop is still clocked by ``scan_clk`` and loads its
+functional input, and the divider gates pass ``scan_clk`` only when the
+divider's own enables are high. Paths between the ``clk_mac``, ``clk_core``
+and divided trees, which the functional constraints bound without a hold
+check, become paths of one clock there, so hold between the trees is timed
+and closed in this mode as well. The SRAMs are disabled in both test modes.
 
 5 Memories
 ==========
