@@ -170,7 +170,9 @@ for name, shapes, space, keep in FILLS:
         box = pya.Box(0, 0, to_dbu(width), to_dbu(height))
         cell = scratch.create_cell("%s_%dx%d" % (name, box.width(), box.height()))
         cell.shapes(scratch_layer).insert(box)
-        passes.append((cell.cell_index(), box, pya.Vector(box.width() + to_dbu(apart), 0), pya.Vector(0, box.height() + to_dbu(apart))))
+        row = pya.Vector(box.width() + to_dbu(apart), 0)
+        column = pya.Vector(0, box.height() + to_dbu(apart))
+        passes.append((cell.cell_index(), box, row, column))
     margin = pya.Vector(to_dbu(space), to_dbu(space))
 
     filled, dropped = pya.Region(), 0
@@ -184,9 +186,9 @@ for name, shapes, space, keep in FILLS:
         tile_fill.insert(holder.begin_shapes_rec(scratch_layer))
         scratch.delete_cell(holder.cell_index())
 
-        # Each polygon of free ground gets its own pattern origin. Shapes of
-        # two polygons that meet at a corner may come too close, and an
-        # origin may miss the grid: those shapes are dropped.
+        # Each pass picks a pattern origin per polygon of the ground left, and
+        # two such polygons may meet at a corner. Shapes that come too close
+        # there are dropped, and so is any shape that an origin put off grid.
         bad = tile_fill.interacting(tile_fill.space_check(to_dbu(space)).polygons())
         bad += tile_fill.interacting(tile_fill.grid_check(grid, grid).polygons(1))
         dropped += bad.count()

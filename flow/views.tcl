@@ -27,8 +27,11 @@ read_def $::env(VIEW_DEF)
 # Abstract
 # =============================================================================
 
+# The GDS is filled on Metal1 to TopMetal1 up to the outline, so every layer
+# that the block uses is obstructed over the whole block, and the chip's
+# router keeps off the fill.
 if {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT) ne ""} {
-  write_abstract_lef $::env(VIEW_ABSTRACT)
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT)
 }
 
 if {![info exists ::env(VIEW_LIBERTY)] || $::env(VIEW_LIBERTY) eq ""} {
