@@ -40,8 +40,16 @@ The chip's grid must hold every TopMetal1 supply pin of the block within
 1.2 Metal fill
 --------------
 
-The block is delivered without metal fill. The chip's fill and its density
-check cover the block's area along with the rest of the chip.
+The block's GDS is filled on Activ, Metal1 to Metal5 and TopMetal1, in the
+block's own top cell on the kit's filler datatype, up to one fill spacing
+inside its outline (0.42 um on Activ and Metal1 to Metal5, 3.0 um on
+TopMetal1). With the fill every density rule of the kit is met inside the
+block except the global TopMetal2 minimum (TM2.c), since the block draws
+nothing on TopMetal2 (run fill-1). The chip's own fill must keep out of the
+block's outline on every layer up to TopMetal1. TopMetal2 over the block is
+the chip's to strap and fill, and the chip must meet TM2.c with it. The
+abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip's
+router keeps off the fill.
 
 1.3 Spare cells
 ---------------
