@@ -550,8 +550,8 @@ chip-ports: $(VIEW_LIBS) $(VIEW_CHIP_SDC) scripts/check_chip_ports.tcl
 
 # Bad inputs that the checks of the views must stop: a model of another
 # corner, constraints that still source sign-off's procedures, an output
-# left without a budget, and a chip session without the divided clocks'
-# phase
+# left without a budget, a spare flop clocked from a data input, and a chip
+# session without the divided clocks' phase
 VIEW_CASES   = $(VIEW_CHECKS)/cases
 VIEW_BAD_SDC = $(VIEW_CASES)/func_slow_1p08V_125C.sdc
 
@@ -569,6 +569,11 @@ views-cases: $(VIEW_ARC_FILES) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_NETLIST)
 	$(call expect_failure,$(VIEW_CASES)/no_budget.log,missing set_output_delay, \
 	  VIEW_CHECK_SDC=$(VIEW_BAD_SDC) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_NETLIST=$(VIEW_NETLIST) \
 	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef \
+	    $(VIEW_STA) scripts/check_standalone_sdc.tcl)
+	sed -f tests/cases/views/spare_clock_on_data.sed $(VIEW_NETLIST) > $(VIEW_CASES)/spare_clock.v
+	$(call expect_failure,$(VIEW_CASES)/spare_clock.log,unclocked register pin spare_00_sdfrbp_0/CLK, \
+	  VIEW_CHECK_SDC=$(VIEWS_DIR)/func_slow_1p08V_125C.sdc VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  VIEW_NETLIST=$(VIEW_CASES)/spare_clock.v VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef \
 	    $(VIEW_STA) scripts/check_standalone_sdc.tcl)
 	$(call expect_failure,$(VIEW_CASES)/no_phase.log,wrong edge relation, \
 	  CHIP_LIB_FILES="$(SLOW_LIB_FILES)" CHIP_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.lib \

@@ -48,10 +48,43 @@ with_output_to_variable setup_report {
   check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
     -no_clock -multiple_clock -loops -generated_clocks
 }
-foreach line [split [string trim $setup_report] \n] {
-  if {[string trim $line] ne ""} {
-    lappend problems "check_setup: [string trim $line]"
+# Spare flops have their clock pin tied low and are left out of the
+# unclocked registers. Every other line of the report is a problem.
+proc tied_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
   }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $drivers]} {
+    return 0
+  }
+  foreach driver $drivers {
+    if {![string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set unclocked {}
+set category ""
+foreach line [split [string trim $setup_report] \n] {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[string match "Warning:*" $line]} {
+    set category [expr {[string match "*unclocked register/latch pins*" $line] ? "unclocked" : "other"}]
+    if {$category eq "unclocked"} continue
+  } elseif {$category eq "unclocked"} {
+    if {![tied_pin $line]} {
+      lappend unclocked $line
+    }
+    continue
+  }
+  lappend problems "check_setup: $line"
+}
+foreach pin $unclocked {
+  lappend problems "check_setup: unclocked register pin $pin"
 }
 
 # =============================================================================
