@@ -611,6 +611,15 @@ height holds two facing pairs of 519.5 um each and a middle band of 772 um.
 The clock tree, hold repair and scan raise utilization to about 56% after
 routing.
 
+From release 1.1 the layout also carries spare cells for metal-only fixes
+and metal fill, both added to the routed layout of release 1.0 without
+moving any of its cells. 75 clusters of 11 spare cells each, on a 180 um
+grid over the standard-cell area, take the place of filler cells: two
+inverters, two NAND2, two NOR2, an a21oi, an a22oi, a MUX2, a buffer and a
+scan flop with reset, all inputs tied low and outputs open. That is about
+1.6% of the logic cells. The GDS is filled on Activ, Metal1 to Metal5 and
+TopMetal1 to the kit's density rules, and nothing is drawn on TopMetal2.
+
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5
 and TopMetal1 straps, with supply pins on TopMetal1 and Metal5 straps across
 each SRAM's supply pins. The block draws nothing on TopMetal2. Static drop

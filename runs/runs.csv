@@ -20,3 +20,7 @@ loop-1,loop,,,,,,,"LOOP_KP 64, LOOP_KI 16: model and RTL settle within 10 ppm of
 signoff-4,signoff,0.422,0.000,0.094,0,0,2070623,"SIGNOFF PASS from a clean clone of c3fc583 with the outline goal; 29 checks and every own check passed"
 views-1,views,,,,,,,"Liberty, SPEF and stand-alone SDC per corner from the signoff-4 layout; model arcs within 4.1 ps of the netlist; chip session at true edges, fails on six paths without the chip SDC"
 release-1,release,0.422,0.000,0.094,0,0,2070623,"signoff --release on 5de094f with the signoff-4 layout: SIGNOFF PASS, 30 checks, record compared; release 1.0"
+eco-2,eco,0.422,0.000,0.094,0,0,2084504,"release 1.1 ECO on the rebuilt 1.0 layout: capture pass with nothing to repair (hold 0.109 ns fast), 825 spare cells and 300 tie cells in 75 clusters, frozen check passes"
+fill-1,fill,,,,,1,,"fill of Activ, Metal1 to Metal5 and TopMetal1 on the 1.0 layout: every density rule met but TM2.c (TopMetal2 0%, the chip's layer); lvs passes"
+signoff-5a,signoff,0.422,0.000,0.094,0,1,2084504,"whole run on 3eec533 before the pending row: SIGNOFF FAIL on drc rule TM2.c alone, 29 checks passed"
+signoff-5,signoff,0.422,0.000,0.094,0,1,2084504,"SIGNOFF OPEN from a clean clone of 5dad5de: 29 checks passed, drc open on TM2.c alone (listed, tool:); capture met at every corner, frozen check against 1.0 passes, every own check passed"

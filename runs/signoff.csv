@@ -2,16 +2,16 @@ name,figure,value
 difrx,bench_output_msps,15.0006
 difrx,bench_steady_from_ns,116387
 difrx,bench_steady_to_ns,869290
-difrx,cell_area_um2,815934
+difrx,cell_area_um2,829814
 difrx,core_area_um2,3.67194e+06
 difrx,die_area_um2,3.78982e+06
-difrx,excepted_endpoints,8358
-difrx,exceptions,12
-difrx,hold_slack_ns,0.094284
+difrx,excepted_endpoints,16406
+difrx,exceptions,16
+difrx,hold_slack_ns,0.094283
 difrx,max_delays_ns,48
 difrx,period_ns,8.333
-difrx,power_mw,44.1665
-difrx,setup_slack_ns,0.422464
+difrx,power_mw,44.169
+difrx,setup_slack_ns,0.422455
 difrx,synth_cells,44672
-difrx,timed_endpoints,32347
-difrx,wire_length_um,2.5928e+06
+difrx,timed_endpoints,48280
+difrx,wire_length_um,2.59976e+06
