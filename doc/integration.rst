@@ -21,7 +21,7 @@ The specification limits the static drop to 2% of the 1.2 V supply on each
 rail, counted from the chip's supply to the cells. Drops of the chip's grid
 and the block's grid add, so the limit is shared between the two levels. The
 block's own drop was measured with ideal supplies at its 27 TopMetal1 pin
-shapes of each rail, in run signoff-4 (``make -k signoff``). The budget at
+shapes of each rail, in run signoff-5 (``make -k signoff``). The budget at
 the block's pins is listed below.
 
 .. table::
@@ -30,12 +30,12 @@ the block's pins is listed below.
    Item                                          Drop              Share
    ============================================  ================  ==========
    limit for each rail                           24 mV             2%
-   block, from its TopMetal1 pins to the cells   0.75 mV           0.062%
-   chip's grid, up to the block's pins           23.25 mV at most  1.938%
+   block, from its TopMetal1 pins to the cells   0.735 mV          0.061%
+   chip's grid, up to the block's pins           23.26 mV at most  1.938%
    ============================================  ================  ==========
 
 The chip's grid must hold every TopMetal1 supply pin of the block within
-23.25 mV of the supply.
+23.26 mV of the supply.
 
 1.2 Metal fill
 --------------
@@ -97,9 +97,9 @@ register ``u_clkrst/sync_sampled``, which is clocked through the block's own
 below, in ns after the ``clk_core`` rising edge at the block's pin. It
 contains the constraints' derates and ``sg13g2_buf_4`` driver at the pin, and
 no clock uncertainty, which the chip adds for its own clock. The figures
-come from ``make port-window`` on the layout of run signoff-4 (final DEF
-with sha256 8511b76d), with the slow corner's maximum and the fast corner's
-minimum wire values.
+come from ``make port-window`` on the delivered layout of release 1.1, as
+rebuilt in run signoff-5 (DEF sha256 9b522163), with the slow corner's
+maximum and the fast corner's minimum wire values.
 
 .. table::
 
@@ -107,13 +107,13 @@ minimum wire values.
    Corner  Stable from  Stable until  Pin to          ``clk_core`` at
                                       register        the register
    ======  ===========  ============  ==============  =================
-   slow    1.393 ns     1.788 ns      0.439 to 0.485  2.489 ns
+   slow    1.393 ns     1.789 ns      0.439 to 0.485  2.489 ns
    fast    0.610 ns     0.766 ns      0.166 to 0.192  1.039 ns
    ======  ===========  ============  ==============  =================
 
 The window lies after the edge at the pin because the block's tree delays
 ``clk_core`` by more than the input path. Over both corners, ``div_sync``
-must be stable from 0.610 ns to 1.788 ns after each ``clk_core`` edge at the
+must be stable from 0.610 ns to 1.789 ns after each ``clk_core`` edge at the
 pin, and may change in the remaining 7.155 ns of the period. The timing
 models carry setup and hold arcs of ``div_sync`` against ``clk_core``,
 through which the chip's timer checks this window.
@@ -171,7 +171,7 @@ by ``scan_clk`` at 25 MHz. In the capture cycle of a pattern ``test_mode`` is
 operation.
 
 The chains are listed below with their lengths, as stitched in the flow and
-shifted in simulation in run signoff-4. Each chain lies in one tree of the
+shifted in simulation in run signoff-5. Each chain lies in one tree of the
 functional mode, so it needs no lockup latch, and in shift every tree is fed
 by ``scan_clk`` through its root multiplexer.
 
