@@ -24,3 +24,4 @@ eco-2,eco,0.422,0.000,0.094,0,0,2084504,"release 1.1 ECO on the rebuilt 1.0 layo
 fill-1,fill,,,,,1,,"fill of Activ, Metal1 to Metal5 and TopMetal1 on the 1.0 layout: every density rule met but TM2.c (TopMetal2 0%, the chip's layer); lvs passes"
 signoff-5a,signoff,0.422,0.000,0.094,0,1,2084504,"whole run on 3eec533 before the pending row: SIGNOFF FAIL on drc rule TM2.c alone, 29 checks passed"
 signoff-5,signoff,0.422,0.000,0.094,0,1,2084504,"SIGNOFF OPEN from a clean clone of 5dad5de: 29 checks passed, drc open on TM2.c alone (listed, tool:); capture met at every corner, frozen check against 1.0 passes, every own check passed"
+release-2,release,0.422,0.000,0.094,0,1,2084504,"signoff --release on 5e652c8 with the signoff-5 layout: SIGNOFF FAIL on the open TM2.c item alone, 30 checks passed, record compared; release 1.1 not declared"
