@@ -625,6 +625,116 @@ ci-function:
 	  --out build/signoff/ci-function
 
 # =============================================================================
+# Fill and timing
+# =============================================================================
+
+# The flow and sign-off extract the DEF, which carries no fill. Magic
+# extracts a labelled copy of the GDS with and without fill, each net's
+# change of capacitance is added to the sign-off corners' parasitics, and the
+# worst setup and hold paths are timed with and without it. It runs outside
+# CI and the whole sign-off, in about half an hour.
+FILL_TIMING   = build/fill-timing
+FILL_MODES    = func shift capture
+FILL_CORNERS  = slow_1p08V_125C fast_1p32V_m40C
+FILL_KINDS    = unfilled floating grounded
+FILL_REPORTS  = $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
+                  $(foreach kind,$(FILL_KINDS),$(FILL_TIMING)/sta/$(mode)_$(corner)_$(kind).txt)))
+MAGIC        ?= magic
+MAGIC_RC      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/magic/ihp-sg13g2.magicrc
+
+.PHONY: fill-timing fill-timing-cases
+fill-timing: fill-timing-cases $(FILL_TIMING)/fill_timing.rpt
+	cat $(FILL_TIMING)/fill_capacitance.rpt $(FILL_TIMING)/fill_timing.rpt
+
+# Bad inputs that the measurement must stop, and two nets whose result is
+# known. With the fill grounded, net_a grows from 10 to 12 fF, part of it
+# through a cell pin that is merged into it, so its SPEF total goes from
+# 0.010 to 0.012 and its ground capacitances grow by a quarter. With the
+# fill floating, it falls to 9.43 fF, since its own ground capacitance
+# falls by 1 fF and the fill shape adds 0.93 fF in series.
+FILL_CASES = $(FILL_TIMING)/cases
+FILL_CASE_SPEF = $(PYTHON) scripts/fill_spef.py --labels tests/cases/fill/two_nets.labels \
+                   --unfilled tests/cases/fill/unfilled.ext --spef tests/cases/fill/two_nets.spef \
+                   --floating $(FILL_CASES)/floating.spef --grounded $(FILL_CASES)/grounded.spef \
+                   --report $(FILL_CASES)/two_nets.rpt
+
+fill-timing-cases: $(UNFILLED_GDS) $(LAYOUT_DEF) scripts/fill_labels.py scripts/fill_spef.py
+	rm -rf $(FILL_CASES)
+	$(call expect_failure,$(FILL_CASES)/unfilled_as_filled.log,which should be filled, \
+	  FILL_SOURCE_GDS=$(UNFILLED_GDS) FILL_OUTPUT_GDS=$(FILL_CASES)/bad.gds FILL_DEF=$(LAYOUT_DEF) \
+	  FILL_LABELS=$(FILL_CASES)/bad.labels FILL_KIND=filled klayout -zz -r scripts/fill_labels.py)
+	$(call expect_failure,$(FILL_CASES)/unlabelled.log,labels not found, \
+	  $(FILL_CASE_SPEF) --filled tests/cases/fill/filled_unlabelled.ext)
+	$(call expect_failure,$(FILL_CASES)/no_fill.log,no fill was seen, \
+	  $(FILL_CASE_SPEF) --filled tests/cases/fill/unfilled.ext)
+	$(FILL_CASE_SPEF) --filled tests/cases/fill/filled.ext > $(FILL_CASES)/two_nets.log
+	grep -qx '\*D_NET \*1 0.012' $(FILL_CASES)/grounded.spef
+	grep -qx '1 u1:Y 0.005' $(FILL_CASES)/grounded.spef
+	grep -qx '\*D_NET \*2 0.008' $(FILL_CASES)/grounded.spef
+	grep -qx '\*D_NET \*1 0.00943056' $(FILL_CASES)/floating.spef
+	grep -qx '\*D_NET \*2 0.008' $(FILL_CASES)/floating.spef
+	@echo "fill cases: the three bad inputs were stopped and the two nets came out as expected"
+
+$(FILL_TIMING)/unfilled.gds: $(UNFILLED_GDS)
+$(FILL_TIMING)/filled.gds: $(LAYOUT_GDS)
+$(FILL_TIMING)/%.gds: $(LAYOUT_DEF) scripts/fill_labels.py
+	mkdir -p $(FILL_TIMING)
+	FILL_SOURCE_GDS=$(filter %.gds,$^) FILL_OUTPUT_GDS=$@ FILL_DEF=$(LAYOUT_DEF) \
+	FILL_LABELS=$(FILL_TIMING)/$*.labels FILL_KIND=$* \
+	  klayout -zz -r scripts/fill_labels.py > $(FILL_TIMING)/$*_labels.log 2>&1 \
+	  || { tail -20 $(FILL_TIMING)/$*_labels.log; exit 1; }
+
+# Magic ends with status 0 after most errors, so the extraction is judged
+# by its output.
+$(FILL_TIMING)/%/$(DESIGN_NAME).ext: $(FILL_TIMING)/%.gds scripts/fill_extract.tcl
+	rm -rf $(FILL_TIMING)/$*
+	mkdir -p $(FILL_TIMING)/$*
+	cd $(FILL_TIMING)/$* && FILL_GDS=../$*.gds FILL_EXTRACT_DIR=. DESIGN_NAME=$(DESIGN_NAME) \
+	  $(MAGIC) -dnull -noconsole -rcfile $(MAGIC_RC) $(abspath scripts/fill_extract.tcl) \
+	  > extract.log 2>&1 || { tail -20 extract.log; exit 1; }
+	grep -q '^cap ' $@
+
+FILL_SPEFS = $(foreach model,floating grounded,$(foreach corner,$(FILL_CORNERS), \
+               $(FILL_TIMING)/$(model)_$(corner).spef))
+
+$(FILL_TIMING)/fill_capacitance.rpt $(FILL_SPEFS) &: $(FILL_TIMING)/unfilled/$(DESIGN_NAME).ext \
+                                     $(FILL_TIMING)/filled/$(DESIGN_NAME).ext \
+                                     $(SLOW_SPEF) $(FAST_SPEF) scripts/fill_spef.py
+	cmp $(FILL_TIMING)/unfilled.labels $(FILL_TIMING)/filled.labels
+	$(PYTHON) scripts/fill_spef.py --labels $(FILL_TIMING)/filled.labels \
+	  --unfilled $(FILL_TIMING)/unfilled/$(DESIGN_NAME).ext --filled $(FILL_TIMING)/filled/$(DESIGN_NAME).ext \
+	  --spef $(foreach corner,$(FILL_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+	  --floating $(foreach corner,$(FILL_CORNERS),$(FILL_TIMING)/floating_$(corner).spef) \
+	  --grounded $(foreach corner,$(FILL_CORNERS),$(FILL_TIMING)/grounded_$(corner).spef) \
+	  --report $@ > /dev/null
+
+# $(call fill_sta_rule,MODE,CORNER,KIND,SPEF)
+define fill_sta_rule
+$(FILL_TIMING)/sta/$(1)_$(2)_$(3).txt: $(4) $(FILL_TIMING)/fill_capacitance.rpt constraints/$(1).sdc \
+                                       $(VIEW_NETLIST) scripts/fill_timing.tcl
+	mkdir -p $(FILL_TIMING)/sta
+	FILL_CORNER=$(2) FILL_REPORT=$$@ FILL_LIB_FILES="$(call view_libraries,$(2))" \
+	FILL_NETLIST=$(VIEW_NETLIST) FILL_SDC=constraints/$(1).sdc FILL_SPEF=$(4) \
+	  $(VIEW_STA) scripts/fill_timing.tcl > $(FILL_TIMING)/sta/$(1)_$(2)_$(3).log 2>&1 \
+	  || { grep -v ^Warning $(FILL_TIMING)/sta/$(1)_$(2)_$(3).log | tail -20; exit 1; }
+endef
+$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
+  $(eval $(call fill_sta_rule,$(mode),$(corner),unfilled,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)) \
+  $(eval $(call fill_sta_rule,$(mode),$(corner),floating,$(FILL_TIMING)/floating_$(corner).spef)) \
+  $(eval $(call fill_sta_rule,$(mode),$(corner),grounded,$(FILL_TIMING)/grounded_$(corner).spef))))
+
+$(FILL_TIMING)/fill_timing.rpt: $(FILL_REPORTS)
+	{ echo "Worst slack and total negative slack (ns) without fill, and with the fill floating and grounded"; \
+	  echo; \
+	  printf '%-8s %-5s %-16s %9s %9s %9s %9s %9s %9s\n' mode check corner unfilled floating grounded \
+	    tns tns_float tns_grnd; \
+	  for mode in $(FILL_MODES); do for corner in $(FILL_CORNERS); do \
+	    paste $(foreach kind,$(FILL_KINDS),$(FILL_TIMING)/sta/$${mode}_$${corner}_$(kind).txt) \
+	    | awk -v mode=$$mode -v corner=$$corner \
+	      '{ printf "%-8s %-5s %-16s %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f\n", mode, $$1, corner, $$3, $$8, $$13, $$4, $$9, $$14 }'; \
+	  done; done; } > $@
+
+# =============================================================================
 # Reference model and protocol models
 # =============================================================================
 
