@@ -643,8 +643,10 @@ MAGIC        ?= magic
 MAGIC_RC      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/magic/ihp-sg13g2.magicrc
 
 .PHONY: fill-timing fill-timing-cases
-fill-timing: fill-timing-cases $(FILL_TIMING)/fill_timing.rpt
+fill-timing: fill-timing-cases $(FILL_TIMING)/fill_timing.rpt \
+             $(FILL_TIMING)/clock_floating_slow.rpt $(FILL_TIMING)/clock_grounded_slow.rpt
 	cat $(FILL_TIMING)/fill_capacitance.rpt $(FILL_TIMING)/fill_timing.rpt
+	head -8 $(FILL_TIMING)/clock_floating_slow.rpt $(FILL_TIMING)/clock_grounded_slow.rpt
 
 # Bad inputs that the measurement must stop, and two nets whose result is
 # known. With the fill grounded, net_a grows from 10 to 12 fF, part of it
@@ -723,6 +725,13 @@ $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
   $(eval $(call fill_sta_rule,$(mode),$(corner),floating,$(FILL_TIMING)/floating_$(corner).spef)) \
   $(eval $(call fill_sta_rule,$(mode),$(corner),grounded,$(FILL_TIMING)/grounded_$(corner).spef))))
 
+# Clock insertion at the slow corner with the fill's capacitance. The report
+# ends with status 1 where a window is missed, so it is judged by its table.
+$(FILL_TIMING)/clock_%_slow.rpt: $(FILL_TIMING)/fill_capacitance.rpt $(LAYOUT_DEF) scripts/clock_report.tcl
+	CLOCK_CORNER=slow CLOCK_REPORT=$@ DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(FILL_TIMING)/$*_slow_1p08V_125C.spef \
+	  openroad -exit scripts/clock_report.tcl > $(FILL_TIMING)/clock_$*_slow.log 2>&1; \
+	  grep -q '^clk_div4 ' $@ || { tail -20 $(FILL_TIMING)/clock_$*_slow.log; exit 1; }
+
 $(FILL_TIMING)/fill_timing.rpt: $(FILL_REPORTS)
 	{ echo "Worst slack and total negative slack (ns) without fill, and with the fill floating and grounded"; \
 	  echo; \
@@ -733,6 +742,22 @@ $(FILL_TIMING)/fill_timing.rpt: $(FILL_REPORTS)
 	    | awk -v mode=$$mode -v corner=$$corner \
 	      '{ printf "%-8s %-5s %-16s %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f\n", mode, $$1, corner, $$3, $$8, $$13, $$4, $$9, $$14 }'; \
 	  done; done; } > $@
+
+# Fill trials
+# A trial fills the unfilled GDS with wider keep-outs (flow/fill.py) and
+# measures it as above, in a folder of its own. The unfilled extraction is
+# copied there, since it does not change.
+FILL_TRIAL_keep1 = FILL_KEEP_UM=1.0 FILL_METAL1_KEEP_UM=1.0
+FILL_TRIAL_clock = FILL_KEEP_UM=1.0 FILL_CLOCK_SAME_UM=2.0 FILL_CLOCK_NEXT_UM=0.5
+
+fill-trial-%: $(FILL_TIMING)/unfilled/$(DESIGN_NAME).ext $(UNFILLED_GDS) $(RELEASE_DEF) flow/fill.py
+	$(if $(FILL_TRIAL_$*),,$(error no fill trial named $*))
+	mkdir -p build/fill-trial-$*
+	$(FILL_TRIAL_$*) GDS_FILE=$(UNFILLED_GDS) DEF_FILE=$(RELEASE_DEF) FILLED_GDS_FILE=build/fill-trial-$*/release.gds \
+	LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) klayout -zz -r flow/fill.py > build/fill-trial-$*/fill.log 2>&1 \
+	  || { tail -20 build/fill-trial-$*/fill.log; exit 1; }
+	cp -a $(FILL_TIMING)/unfilled $(FILL_TIMING)/unfilled.gds $(FILL_TIMING)/unfilled.labels build/fill-trial-$*/
+	$(MAKE) --no-print-directory fill-timing FILL_TIMING=build/fill-trial-$* LAYOUT_GDS=build/fill-trial-$*/release.gds
 
 # =============================================================================
 # Reference model and protocol models

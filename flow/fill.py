@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 import os
+import re
 import sys
 import time
 
@@ -42,24 +43,47 @@ METAL_TO_TRANS = 1.0     # MFil.d
 TOP_TO_METAL   = 3.0     # TM1Fil.c
 TOP_TO_TRANS   = 4.9     # TM1Fil.d
 
+# Trial keep-outs for timing
+# The delivered fill keeps the rules' spacing. A trial can keep fill on
+# Metal2 to Metal5 farther from every wire of its own layer (FILL_KEEP_UM),
+# Metal1 fill farther from the cells' Metal1 (FILL_METAL1_KEEP_UM), and
+# every metal fill farther from the clock nets, which it reads from the
+# routed DEF: FILL_CLOCK_SAME_UM from a clock wire on its own layer and
+# FILL_CLOCK_NEXT_UM from one on the layer above or below.
+WIRE_KEEP      = float(os.environ.get("FILL_KEEP_UM", METAL_TO_METAL))
+METAL1_KEEP    = float(os.environ.get("FILL_METAL1_KEEP_UM", METAL_TO_METAL))
+CLOCK_SAME     = os.environ.get("FILL_CLOCK_SAME_UM")
+CLOCK_NEXT     = os.environ.get("FILL_CLOCK_NEXT_UM")
+CLOCK_WIDTH    = 0.4     # clock wires as drawn boxes, at about their widest
+CLOCK_KEEP     = CLOCK_SAME is not None and CLOCK_NEXT is not None
+
 # Grid and tiles (um)
 GRID_UM        = 0.005   # offgrid: the 5 nm drawing grid
 TILE_UM        = 200.0
 
 
+ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
+
 def metal_keep(metal, space, trans):
-    return {metal + ".drawing":    space,
+    keep = {metal + ".drawing":    space,
             metal + ".pin":        space,
             metal + ".nofill":     0.0,
             metal + ".slit":       0.0,
             "TRANS.drawing":       trans,
             "NoMetFiller.drawing": 0.0}
+    if CLOCK_KEEP:
+        level = ROUTING.index(metal)
+        for other in ROUTING[max(level - 1, 0):level + 2]:
+            keep["clock." + other] = float(CLOCK_SAME if other == metal else CLOCK_NEXT)
+    return keep
 
 
 # Filled layers, TopMetal2 left to the chip
 FILLS = [("Activ", ACTIV_SHAPES, ACTIV_SPACE, ACTIV_KEEP)]
-FILLS += [(metal, METAL_SHAPES, METAL_SPACE, metal_keep(metal, METAL_TO_METAL, METAL_TO_TRANS))
-          for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")]
+FILLS += [("Metal1", METAL_SHAPES, METAL_SPACE, metal_keep("Metal1", METAL1_KEEP, METAL_TO_TRANS))]
+FILLS += [(metal, METAL_SHAPES, METAL_SPACE, metal_keep(metal, WIRE_KEEP, METAL_TO_TRANS))
+          for metal in ("Metal2", "Metal3", "Metal4", "Metal5")]
 FILLS += [("TopMetal1", TOP_SHAPES, TOP_SPACE, metal_keep("TopMetal1", TOP_TO_METAL, TOP_TO_TRANS))]
 
 
@@ -85,7 +109,7 @@ view.load_layer_props(os.environ["LAYER_PROPERTIES"])
 kit_layers = {node.name: (node.source_layer, node.source_datatype) for node in view.each_layer()}
 wanted = {"prBoundary.boundary", "SRAM.drawing"}
 wanted |= {name + ".filler" for name, _, _, _ in FILLS}
-wanted |= {kept for _, _, _, keep in FILLS for kept in keep}
+wanted |= {kept for _, _, _, keep in FILLS for kept in keep if not kept.startswith("clock.")}
 if wanted - set(kit_layers):
     fail("the layer map has no " + " ".join(sorted(wanted - set(kit_layers))))
 
@@ -112,6 +136,48 @@ placed.min_depth = 1
 placed.max_depth = 1
 cell_outlines = pya.Region(placed)
 
+# Clock wires from the routed DEF
+# The GDS carries no net names, so the wires of the nets that the DEF marks
+# USE CLOCK are drawn again as boxes, one region a layer.
+clock_wires = {metal: pya.Region() for metal in ROUTING}
+if CLOCK_KEEP:
+    segment = re.compile(r"(?:ROUTED|NEW)\s+(\w+)\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
+    half = to_dbu(CLOCK_WIDTH / 2)
+    clock_nets = 0
+    def_scale = None
+    with open(os.environ["DEF_FILE"]) as source:
+        in_nets = False
+        net_lines = []
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                def_scale = 1.0 / int(line.split()[3]) / dbu
+            if line.startswith("NETS"):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            if line.lstrip().startswith("- "):
+                net_lines = []
+            net_lines.append(line)
+            if not line.rstrip().endswith(";") or not any("USE CLOCK" in text for text in net_lines):
+                continue
+            clock_nets += 1
+            for text in net_lines:
+                match = segment.search(text)
+                if not match or match.group(1) not in clock_wires:
+                    continue
+                x1, y1 = int(match.group(2)), int(match.group(3))
+                x2 = x1 if match.group(4) == "*" else int(match.group(4))
+                y2 = y1 if match.group(5) == "*" else int(match.group(5))
+                x1, y1, x2, y2 = (round(value * def_scale) for value in (x1, y1, x2, y2))
+                box = pya.Box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+                clock_wires[match.group(1)].insert(box)
+    if not clock_nets or clock_wires["Metal2"].is_empty():
+        fail("no routed clock net in " + os.environ["DEF_FILE"])
+    print("fill: %d clock nets kept clear" % clock_nets)
+
 # Free ground per tile
 tiles = pya.TilingProcessor()
 tiles.dbu = dbu
@@ -127,9 +193,12 @@ tiles.input("cells", cell_outlines)
 # Fill keeps out of the macros as a whole, so their insides are not read.
 inputs = {}
 for name in sorted({kept for _, _, _, keep in FILLS for kept in keep}):
+    inputs[name] = "layer%d" % len(inputs)
+    if name.startswith("clock."):
+        tiles.input(inputs[name], clock_wires[name[len("clock."):]])
+        continue
     shapes = top.begin_shapes_rec(layer(name))
     shapes.unselect_cells(list(macro_cells))
-    inputs[name] = "layer%d" % len(inputs)
     tiles.input(inputs[name], shapes)
 
 
