@@ -51,6 +51,16 @@ the chip's to strap and fill, and the chip must meet TM2.c with it. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip's
 router keeps off the fill.
 
+The timing views and SPEF are extracted from the layout without its fill.
+The fill lies at the rules' 0.42 um from the wires, and an extraction of the
+filled GDS adds about 28% to the wires' capacitance with the fill floating
+(run fill-2). It then estimates functional setup at the slow corner at
+-0.319 ns on ``rst_core_n`` and ``rst_mac_n`` into the ``clk_mac``
+synchronizers, and raises the clock insertion delays by 0.6 to 0.8 ns, past
+their windows (``clk_core`` 3.159 to 3.423 ns). Until a fill that keeps clear
+of the clock nets is delivered, the chip must count that latency when it
+balances its trees to the block, and time the reset inputs with it.
+
 1.3 Spare cells
 ---------------
 

@@ -25,3 +25,6 @@ fill-1,fill,,,,,1,,"fill of Activ, Metal1 to Metal5 and TopMetal1 on the 1.0 lay
 signoff-5a,signoff,0.422,0.000,0.094,0,1,2084504,"whole run on 3eec533 before the pending row: SIGNOFF FAIL on drc rule TM2.c alone, 29 checks passed"
 signoff-5,signoff,0.422,0.000,0.094,0,1,2084504,"SIGNOFF OPEN from a clean clone of 5dad5de: 29 checks passed, drc open on TM2.c alone (listed, tool:); capture met at every corner, frozen check against 1.0 passes, every own check passed"
 release-2,release,0.422,0.000,0.094,0,1,2084504,"signoff --release on 5e652c8 with the signoff-5 layout: SIGNOFF FAIL on the open TM2.c item alone, 30 checks passed, record compared; release 1.1 not declared"
+fill-2,fill,-0.319,-1.640,0.090,,1,2084504,"fill's capacitance from a Magic extraction of the delivered GDS, fill floating, added to the sign-off SPEF: +28.4% capacitance, clk_core insertion 3.159 to 3.423 ns (window 2.2 to 2.7); drc --only on signoff 1.6d: TM2.c still the only item"
+fill-2-keep1,fill trial,-0.063,-0.181,0.096,,,2084504,"trial fill 1.0 um from every wire: +17.2% capacitance, clk_core insertion 2.948 to 3.135 ns; not delivered"
+fill-2-clock,fill trial,0.177,0.000,0.091,,3,2084504,"trial fill 1.0 um from wires, 2.0 um from clock wires and 0.5 um beside them on the next layers: +16.0%, setup and hold met, clk_core insertion 2.691 to 2.838 ns; density windows M2Fil.h and M3Fil.h missed at the centre, lvs passes; not delivered"
