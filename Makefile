@@ -224,12 +224,13 @@ $(UNFILLED_GDS): $(UNFILLED_GDS).sha256
 	  || { tail -5 $(FLOW_LOGS)/release_gds.log; exit 1; }
 
 # Active, metal and TopMetal1 fill go into the GDS alone, in the block's own
-# cell. The fill script finds the kit's layers by name in its layer map.
+# cell. The fill script finds the kit's layers by name in its layer map, and
+# the clock nets, which the fill keeps clear of, in the routed DEF.
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-$(RELEASE_GDS).sha256: $(UNFILLED_GDS) flow/fill.py
+$(RELEASE_GDS).sha256: $(UNFILLED_GDS) $(RELEASE_DEF) flow/fill.py
 $(RELEASE_GDS): $(RELEASE_GDS).sha256
-	GDS_FILE=$(UNFILLED_GDS) FILLED_GDS_FILE=$@ LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) \
+	GDS_FILE=$(UNFILLED_GDS) DEF_FILE=$(RELEASE_DEF) FILLED_GDS_FILE=$@ LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) \
 	  klayout -zz -r flow/fill.py > $(FLOW_LOGS)/fill.log 2>&1 || { tail -20 $(FLOW_LOGS)/fill.log; exit 1; }
 
 $(ROUTED_IMAGE).sha256: $(RELEASE_GDS) flow/routed_image.py
@@ -744,11 +745,12 @@ $(FILL_TIMING)/fill_timing.rpt: $(FILL_REPORTS)
 	  done; done; } > $@
 
 # Fill trials
-# A trial fills the unfilled GDS with wider keep-outs (flow/fill.py) and
+# A trial fills the unfilled GDS with other keep-outs (flow/fill.py) and
 # measures it as above, in a folder of its own. The unfilled extraction is
 # copied there, since it does not change.
-FILL_TRIAL_keep1 = FILL_KEEP_UM=1.0 FILL_METAL1_KEEP_UM=1.0
-FILL_TRIAL_clock = FILL_KEEP_UM=1.0 FILL_CLOCK_SAME_UM=2.0 FILL_CLOCK_NEXT_UM=0.5
+FILL_TRIAL_delivered = FILL_FAR_UM=1.0
+FILL_TRIAL_narrow    = FILL_TRUNK_UM="3.0 2.0 1.0" FILL_LEAF_UM="1.5 0.75 0"
+FILL_TRIAL_wide      = FILL_TRUNK_UM="6.0 4.0 3.0" FILL_LEAF_UM="3.0 1.5 1.0"
 
 fill-trial-%: $(FILL_TIMING)/unfilled/$(DESIGN_NAME).ext $(UNFILLED_GDS) $(RELEASE_DEF) flow/fill.py
 	$(if $(FILL_TRIAL_$*),,$(error no fill trial named $*))
