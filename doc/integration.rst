@@ -45,21 +45,42 @@ block's own top cell on the kit's filler datatype, up to one fill spacing
 inside its outline (0.42 um on Activ and Metal1 to Metal5, 3.0 um on
 TopMetal1). With the fill every density rule of the kit is met inside the
 block except the global TopMetal2 minimum (TM2.c), since the block draws
-nothing on TopMetal2 (run fill-1). The chip's own fill must keep out of the
-block's outline on every layer up to TopMetal1. TopMetal2 over the block is
-the chip's to strap and fill, and the chip must meet TM2.c with it. The
+nothing on TopMetal2. The chip's own fill must keep out of the block's
+outline on every layer up to TopMetal1. TopMetal2 over the block is the
+chip's to strap and fill, and the chip must meet TM2.c with it. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip's
 router keeps off the fill.
 
+The fill keeps clear of the wires where the density allows. It lies 1.0 um
+from the wires of Metal2 to Metal5, and comes to the rules' 0.42 um only in
+the 200 um tiles that an 800 um window or a layer's global density needs.
+The clock tree's wires keep fill away on their own layer, the layers next
+to it and the layers two levels off, by 4.0, 3.0 and 2.0 um from trunk
+wires and 2.0, 1.0 and 0.5 um from leaf wires. The densities reached are
+listed below (fill log of run signoff-6).
+
+.. table::
+
+   =========  ======  ===============  ==============
+   Layer      Global  Lowest window    Rule minimum
+   =========  ======  ===============  ==============
+   Activ      36.8%   34.3%            35%, 25%
+   Metal1     45.9%   43.8%            35%, 25%
+   Metal2     38.4%   26.8%            35%, 25%
+   Metal3     39.4%   27.5%            35%, 25%
+   Metal4     39.8%   28.0%            35%, 25%
+   Metal5     36.7%   33.1%            35%, 25%
+   TopMetal1  29.9%   none checked     25%
+   =========  ======  ===============  ==============
+
 The timing views and SPEF are extracted from the layout without its fill.
-The fill lies at the rules' 0.42 um from the wires, and an extraction of the
-filled GDS adds about 28% to the wires' capacitance with the fill floating
-(run fill-2). It then estimates functional setup at the slow corner at
--0.319 ns on ``rst_core_n`` and ``rst_mac_n`` into the ``clk_mac``
-synchronizers, and raises the clock insertion delays by 0.6 to 0.8 ns, past
-their windows (``clk_core`` 3.159 to 3.423 ns). Until a fill that keeps clear
-of the clock nets is delivered, the chip must count that latency when it
-balances its trees to the block, and time the reset inputs with it.
+An extraction of the filled GDS adds 18% to the wires' capacitance with the
+fill floating, and with it setup and hold are still met in every mode at
+both corners (functional setup 0.199 ns at the slow corner) and every clock
+stays in its insertion window (``clk_core`` 2.514 to 2.665 ns, the divided
+clocks up to 2.864 ns), as run fill-3 estimates. A chip that balances its
+trees to the block can take the latencies of the views, which lie up to
+0.08 ns below these.
 
 1.3 Spare cells
 ---------------

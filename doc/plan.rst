@@ -619,6 +619,9 @@ inverters, two NAND2, two NOR2, an a21oi, an a22oi, a MUX2, a buffer and a
 scan flop with reset, all inputs tied low and outputs open. That is about
 1.6% of the logic cells. The GDS is filled on Activ, Metal1 to Metal5 and
 TopMetal1 to the kit's density rules, and nothing is drawn on TopMetal2.
+The fill keeps 1.0 um from signal wires where the density allows and
+farther from the clock tree's wires, on their layer and two levels above
+and below, so that the insertion windows hold with its capacitance.
 
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5
 and TopMetal1 straps, with supply pins on TopMetal1 and Metal5 straps across

@@ -28,3 +28,8 @@ release-2,release,0.422,0.000,0.094,0,1,2084504,"signoff --release on 5e652c8 wi
 fill-2,fill,-0.319,-1.640,0.090,,1,2084504,"fill's capacitance from a Magic extraction of the delivered GDS, fill floating, added to the sign-off SPEF: +28.4% capacitance, clk_core insertion 3.159 to 3.423 ns (window 2.2 to 2.7); drc --only on signoff 1.6d: TM2.c still the only item"
 fill-2-keep1,fill trial,-0.063,-0.181,0.096,,,2084504,"trial fill 1.0 um from every wire: +17.2% capacitance, clk_core insertion 2.948 to 3.135 ns; not delivered"
 fill-2-clock,fill trial,0.177,0.000,0.091,,3,2084504,"trial fill 1.0 um from wires, 2.0 um from clock wires and 0.5 um beside them on the next layers: +16.0%, setup and hold met, clk_core insertion 2.691 to 2.838 ns; density windows M2Fil.h and M3Fil.h missed at the centre, lvs passes; not delivered"
+fill-3,fill,0.199,0.000,0.066,,,2084504,"fill 1.0 um from wires, near tiles at 0.42 um only where density needs them, clock trunk kept 4.0/3.0/2.0 um and leaves 2.0/1.0/0.5 um on their layer, next and second layers: +17.95% capacitance floating, clk_core insertion 2.514 to 2.665 ns, every window met; delivered"
+fill-3-narrow,fill trial,0.218,0.000,0.083,,,2084504,"trunk 3.0/2.0/1.0 um, leaves 1.5/0.75/0 um: +18.47%, clk_core insertion 2.570 to 2.712 ns (over the window); not delivered"
+fill-3-wide,fill trial,0.227,0.000,0.061,,,2084504,"trunk 6.0/4.0/3.0 um, leaves 3.0/1.5/1.0 um: +15.89%, clk_core insertion 2.489 to 2.643 ns, Metal2 window 24.0% and Metal5 global 34.0% under the rules; not delivered"
+signoff-6a,signoff,0.422,0.000,0.094,0,1,2084504,"whole run from a clean clone of 8b5b933 with the fill of fill-3: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; lock not applicable, the clone stood outside the project folder"
+signoff-6,signoff,0.422,0.000,0.094,0,1,2084504,"same build, clone moved beside the checkout, make -k signoff again: SIGNOFF OPEN, 29 passed, drc open on TM2.c alone (listed, tool:); every other density rule met with the new fill; every own check passed"
