@@ -70,7 +70,7 @@ listed below (fill log of run signoff-6).
    Metal3     39.4%   27.5%            35%, 25%
    Metal4     39.8%   28.0%            35%, 25%
    Metal5     36.7%   33.1%            35%, 25%
-   TopMetal1  29.9%   none checked     25%
+   TopMetal1  29.9%   no window rule   25%
    =========  ======  ===============  ==============
 
 The timing views and SPEF are extracted from the layout without its fill.
