@@ -115,6 +115,9 @@ What was not done
 =================
 
 The estimate rests on Magic's extraction and the ratio method of run fill-2,
-not on a sign-off extraction with fill. Metal5 reaches 36.7% only with every
+not on a sign-off extraction with fill. The latest ``clk_core`` sink lies
+0.035 ns inside its window, under the project's aim of 0.1 ns of margin,
+and the wide trial gained only 0.022 ns more at the cost of two density
+rules. Metal5 reaches 36.7% only with every
 tile near the wires, so a later change of the trunk keep-outs on Metal4 and
 Metal5 has about 1.7 points of global density to give.
