@@ -34,3 +34,5 @@ fill-3-wide,fill trial,0.227,0.000,0.061,,,2084504,"trunk 6.0/4.0/3.0 um, leaves
 signoff-6a,signoff,0.422,0.000,0.094,0,1,2084504,"whole run from a clean clone of 8b5b933 with the fill of fill-3: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; lock not applicable, the clone stood outside the project folder"
 signoff-6,signoff,0.422,0.000,0.094,0,1,2084504,"same build, clone moved beside the checkout, make -k signoff again: SIGNOFF OPEN, 29 passed, drc open on TM2.c alone (listed, tool:); every other density rule met with the new fill; every own check passed"
 release-3,release,0.422,0.000,0.094,0,1,2084504,"signoff --release on ffa0511 with the signoff-6 layout and the fill of fill-3: SIGNOFF FAIL on the open TM2.c item alone, 30 passed, lock passed, record compared; release 1.1 not declared"
+signoff-7,signoff,0.422,0.000,0.094,0,1,2084504,"whole run from a clean clone of 5e210d3, retrying the tool item with signoff 1.6d: SIGNOFF OPEN, 29 passed, drc open on TM2.c alone; DEFs and every figure equal to signoff-6; every own check passed"
+release-4,release,0.422,0.000,0.094,0,1,2084504,"signoff --release on 5e210d3 with the signoff-7 layout: SIGNOFF FAIL on the open TM2.c item alone, 30 passed, lock passed, record compared; release 1.1 handed off from 5e210d3 without sign-off"
