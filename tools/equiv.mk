@@ -138,3 +138,17 @@ equiv-cases: $(EQUIV_LAYOUT)/in/ref.v $(EQUIV_LAYOUT)/in/net.v $(EQUIV_LAYOUT)/j
 	$(call equiv_check,$(EQUIV_CHANGED)); \
 	test $$status -eq 1 || { echo "$(EQUIV_CHANGED): the changed gate was not found"; exit 1; }
 	@echo "equivalence cases: the changed gate was found"
+
+# =============================================================================
+# Refuted checks
+# =============================================================================
+
+# $(call equiv_refuted,FOLDER,OUTPUT): the check in FOLDER ended as not
+# equivalent (exit 1, not 2), and a difference lies at an output whose name
+# starts with OUTPUT.
+EQUIV_REFUTED   = import json, sys; report = json.load(open(sys.argv[1] + "/out/report.json")); \
+                  names = [item["golden"] for item in report["comparison"]["differences"]]; \
+                  print("%s: exit %d, differences at %s" % (sys.argv[1], report["exit_code"], ", ".join(names))); \
+                  sys.exit(0 if report["exit_code"] == 1 and any(name.startswith(sys.argv[2]) for name in names) else 1)
+
+equiv_refuted = $(PYTHON) -c '$(EQUIV_REFUTED)' $(1) $(2)
