@@ -792,6 +792,14 @@ loop-settling-rtl: $(RTL_SOURCES) $(SIM_CELLS) tb/difrx_tb.sv
 	grep -h 'INFO settle_.*: \(sender\|[0-9]* pairs\|means\)' $(LOOP_LOGS)/settle_*.log
 
 # =============================================================================
+# Release 1.2
+# =============================================================================
+
+# A metal-only ECO on the layout of release 1.1, with its own sign-off
+# configuration
+include eco/eco.mk
+
+# =============================================================================
 # Housekeeping
 # =============================================================================
 

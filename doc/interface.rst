@@ -70,11 +70,12 @@ addresses read 0 and ignore writes, and every access is acknowledged.
    =============  =============  ===  ===========  ======================================
    Address        Name           Acc  Reset        Function
    =============  =============  ===  ===========  ======================================
-   0x000          ID             RO   0xD1F0_0100  block identifier
+   0x000          ID             RO   0xD1F0_0101  block identifier, [7:0] metal revision
    0x001          CTRL           RW   0            [0] RUN: starts playout and resampler
    0x002          STATUS         RW   0x1          [0] IDLE (RO), [1] PLAYING (RO),
                                                    [2] COEF_REFUSED (W1C),
-                                                   [3] SYNC_SLIP (W1C)
+                                                   [3] SYNC_SLIP (W1C),
+                                                   [4] DELAY_CLAMPED (W1C)
    0x003          STREAM_ID      RW   0            expected stream ID
    0x004          DELAY          RW   40           [7:0] de-jitter delay in us, 1 to 204
    0x005          GAIN           RW   0x1000       [15:0] output gain, 4.12 unsigned
@@ -101,6 +102,14 @@ Counters are 16 bits wide, saturate at 0xFFFF and are cleared by
 stores 204. Unused bits read 0. ``NCO_WORD`` reads ``NCO_NOMINAL`` whenever
 the loop holds no integral term and both gains are 0.
 
+From release 1.2, every write of ``DELAY`` whose 32-bit data lies outside
+1 to 204, the writes that are clamped, sets ``DELAY_CLAMPED``. A write of
+``STATUS`` with bit 4 set clears it. Like the other sticky bits, it is
+cleared by ``rst_core_n`` and kept through ``rst_mac_n`` alone. The low byte
+of ``ID`` counts metal revisions of the block. It reads 0x00 in releases
+1.0 and 1.1 (``ID`` = 0xD1F0_0100) and 0x01 in release 1.2. In the earlier
+releases ``STATUS[4]`` reads 0.
+
 3 Ordering and Conflicts
 ========================
 
@@ -119,6 +128,8 @@ below.
    coefficient access after RUN is set                 refused: ``IDLE`` falls in the first
                                                        ``clk_div2`` cycle that sees RUN
    W1C of a sticky bit in the cycle it is set again    the bit stays set
+   set and W1C of ``DELAY_CLAMPED``                    cannot meet: both are register writes, and
+                                                       transfers are performed one at a time
    counter increment in the cycle of its read          the read returns either value (order free)
    packet for a slot held or played by the playout     dropped, ``CNT_BUSY``
    packet for the slot being concealed                 written and handed over; accepted as 16 slots

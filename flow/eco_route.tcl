@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------------------
+# eco_route.tcl  Routing of the changed nets alone
+# -----------------------------------------------------------------------------
+
+# The router also moves the wires of nets next to the ones that it routes.
+# Every net outside the change is therefore held as special wiring, which
+# the router only avoids, and the changed nets are routed around it. A pass
+# routes the changed nets of one kind on the layers of ECO_ROUTE_LAYERS. A
+# changed net routed by an earlier pass is held too, and one of a later pass
+# waits without wires. Clock nets go first, on Metal2 and Metal3, so that
+# the fill's keep-outs round them reach no higher than Metal5.
+source flow/load.tcl
+if {[file extension $::env(ECO_ROUTE_DB)] eq ".def"} {
+  read_def $::env(ECO_ROUTE_DB)
+} else {
+  read_db $::env(ECO_ROUTE_DB)
+}
+set block [ord::get_db_block]
+
+set changed {}
+set names_file [open $::env(ECO_CHANGED_NETS)]
+while {[gets $names_file name] >= 0} {
+  dict set changed $name 1
+}
+close $names_file
+
+# The pass takes the changed nets of its kind, clock or signal.
+set routed {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  if {$clock == ($::env(ECO_ROUTE_KIND) eq "clock")} {
+    dict set routed $name 1
+  }
+}
+if {![dict size $routed]} {
+  error "no changed net of kind $::env(ECO_ROUTE_KIND)"
+}
+set routed_file [open $::env(ECO_RESULTS)/$::env(ECO_ROUTE_PASS).nets w]
+puts $routed_file [join [lsort [dict keys $routed]] \n]
+close $routed_file
+
+# =============================================================================
+# Held wiring
+# =============================================================================
+
+proc hold_net {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$via getBBox]
+        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$origin xMin]}] \
+          [expr {[$shape yMin] - [$origin yMin]}] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+
+set held_nets {}
+set waiting 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [string map {\\ ""} [$net getName]]
+  if {[dict exists $routed $name]} {
+    continue
+  }
+  if {[dict exists $changed $name] && [$net getWire] eq "NULL"} {
+    $net setSpecial
+    incr waiting
+    continue
+  }
+  hold_net $net
+  lappend held_nets $net
+}
+puts "held nets [llength $held_nets], nets of a later pass $waiting, nets routed [dict size $routed]"
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set_routing_layers -signal $::env(ECO_ROUTE_LAYERS)
+foreach {layers share} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route -verbose
+lassign [split $::env(ECO_ROUTE_LAYERS) -] bottom top
+detailed_route -output_drc $::env(ECO_RESULTS)/drc_$::env(ECO_ROUTE_PASS).rpt \
+  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+# Only the routed nets are read from this pass's DEF, and the held nets
+# leave it without wires, since DEF can't carry some of their patches as
+# special wiring.
+foreach net $held_nets {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+}
+write_def $::env(ECO_RESULTS)/$::env(ECO_ROUTE_PASS).def
