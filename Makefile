@@ -595,7 +595,7 @@ views-cases: $(VIEW_ARC_FILES) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_NETLIST)
 
 ci-place: check-floorplan-cases flow-cases check-floorplan early
 
-ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
+ci: ci-function eco-ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
 
 # =============================================================================
 # Sign-off
@@ -608,7 +608,7 @@ ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
 # passes options such as --record.
 .PHONY: signoff signoff-checks signoff-run
 
-signoff: signoff-checks signoff-run
+signoff: signoff-checks signoff-run eco-signoff
 
 signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
                 four-state four-state-cases four-state-netlist \

@@ -58,15 +58,15 @@ ECO_LOGS        = $(ECO_BUILD)/logs
 ECO_BASE_CHECK  = $(ECO_RESULTS)/release_1_1.checked
 ECO_NETLIST_DB  = $(ECO_RESULTS)/eco_netlist.odb
 ECO_ROUTE_DEFS  = $(ECO_RESULTS)/eco_route_clock.def $(ECO_RESULTS)/eco_route_signal.def
-ECO_CLOCK_DEF   = $(ECO_RESULTS)/eco_clock.def
+ECO_SIGNAL_DEF  = $(ECO_RESULTS)/eco_signal.def
 ECO_ROUTED_DEF  = $(ECO_RESULTS)/eco_routed.def
 ECO_DEF         = $(ECO_RESULTS)/eco.def
 ECO_UNFILLED_GDS = $(ECO_RESULTS)/eco_unfilled.gds
 ECO_GDS         = $(ECO_RESULTS)/eco.gds
 
-# Clock nets are routed on Metal2 and Metal3, every other changed net up to
-# Metal4.
-ECO_CLOCK_LAYERS  = Metal2-Metal3
+# Clock nets are routed on Metal1 and Metal2, so that the fill's keep-outs
+# round them reach Metal3 at most, and every other changed net up to Metal4.
+ECO_CLOCK_LAYERS  = Metal1-Metal2
 ECO_SIGNAL_LAYERS = Metal2-Metal4
 
 .PHONY: check-release-1p1 eco-layout
@@ -89,37 +89,39 @@ $(ECO_NETLIST_DB).sha256: $(ECO_BASE_CHECK) $(RELEASE_DEF) eco/changes.txt flow/
 $(ECO_NETLIST_DB): $(ECO_NETLIST_DB).sha256
 	$(call layout,flow/eco_netlist.tcl,$(ECO_LOGS)/eco_netlist.log)
 
-# Clock nets, then the other changed nets around them
-$(ECO_RESULTS)/eco_route_clock.def: private export ECO_ROUTE_DB     = $(ECO_NETLIST_DB)
-$(ECO_RESULTS)/eco_route_clock.def: private export ECO_ROUTE_KIND   = clock
-$(ECO_RESULTS)/eco_route_clock.def: private export ECO_ROUTE_LAYERS = $(ECO_CLOCK_LAYERS)
-$(ECO_RESULTS)/eco_route_signal.def: private export ECO_ROUTE_DB     = $(ECO_CLOCK_DEF)
+# Signal nets, then the clock nets around them, since a clock wire on Metal1
+# can shut in the pin of a cell that a signal net must reach
+$(ECO_RESULTS)/eco_route_signal.def: private export ECO_ROUTE_DB     = $(ECO_NETLIST_DB)
 $(ECO_RESULTS)/eco_route_signal.def: private export ECO_ROUTE_KIND   = signal
 $(ECO_RESULTS)/eco_route_signal.def: private export ECO_ROUTE_LAYERS = $(ECO_SIGNAL_LAYERS)
-$(ECO_RESULTS)/eco_route_clock.def: private export ECO_ROUTE_PASS = eco_route_clock
-$(ECO_RESULTS)/eco_route_signal.def: private export ECO_ROUTE_PASS = eco_route_signal
+$(ECO_RESULTS)/eco_route_signal.def: private export ECO_ROUTE_PASS   = eco_route_signal
+$(ECO_RESULTS)/eco_route_clock.def: private export ECO_ROUTE_DB     = $(ECO_SIGNAL_DEF)
+$(ECO_RESULTS)/eco_route_clock.def: private export ECO_ROUTE_KIND   = clock
+$(ECO_RESULTS)/eco_route_clock.def: private export ECO_ROUTE_LAYERS = $(ECO_CLOCK_LAYERS)
+$(ECO_RESULTS)/eco_route_clock.def: private export ECO_ROUTE_PASS   = eco_route_clock
 $(ECO_ROUTE_DEFS): private export ECO_CHANGED_NETS = $(ECO_RESULTS)/eco_changed_nets.txt
 $(ECO_ROUTE_DEFS): private export ECO_RESULTS      = $(ECO_BUILD)/results
-$(ECO_RESULTS)/eco_route_clock.def.sha256: $(ECO_NETLIST_DB) flow/eco_route.tcl
-$(ECO_RESULTS)/eco_route_signal.def.sha256: $(ECO_CLOCK_DEF) flow/eco_route.tcl
+$(ECO_RESULTS)/eco_route_signal.def.sha256: $(ECO_NETLIST_DB) flow/eco_route.tcl eco/eco.mk
+$(ECO_RESULTS)/eco_route_clock.def.sha256: $(ECO_SIGNAL_DEF) flow/eco_route.tcl eco/eco.mk
 $(ECO_RESULTS)/eco_route_%.def: $(ECO_RESULTS)/eco_route_%.def.sha256
 	$(call layout,flow/eco_route.tcl,$(ECO_LOGS)/eco_route_$*.log)
 
-$(ECO_CLOCK_DEF).sha256: $(ECO_RESULTS)/eco_route_clock.def flow/eco_splice.py
-$(ECO_CLOCK_DEF): $(ECO_CLOCK_DEF).sha256
-	$(PYTHON) flow/eco_splice.py --base $(ECO_RESULTS)/eco_netlist.def --routed $(ECO_RESULTS)/eco_route_clock.def \
-	  --nets @$(ECO_RESULTS)/eco_route_clock.nets --out $@
-
-$(ECO_ROUTED_DEF).sha256: $(ECO_RESULTS)/eco_route_signal.def flow/eco_splice.py
-$(ECO_ROUTED_DEF): $(ECO_ROUTED_DEF).sha256
-	$(PYTHON) flow/eco_splice.py --base $(ECO_CLOCK_DEF) --routed $(ECO_RESULTS)/eco_route_signal.def \
+$(ECO_SIGNAL_DEF).sha256: $(ECO_RESULTS)/eco_route_signal.def flow/eco_splice.py
+$(ECO_SIGNAL_DEF): $(ECO_SIGNAL_DEF).sha256
+	$(PYTHON) flow/eco_splice.py --base $(ECO_RESULTS)/eco_netlist.def --routed $(ECO_RESULTS)/eco_route_signal.def \
 	  --nets @$(ECO_RESULTS)/eco_route_signal.nets --out $@
+
+$(ECO_ROUTED_DEF).sha256: $(ECO_RESULTS)/eco_route_clock.def flow/eco_splice.py
+$(ECO_ROUTED_DEF): $(ECO_ROUTED_DEF).sha256
+	$(PYTHON) flow/eco_splice.py --base $(ECO_SIGNAL_DEF) --routed $(ECO_RESULTS)/eco_route_clock.def \
+	  --nets @$(ECO_RESULTS)/eco_route_clock.nets --out $@
 
 # Checks, database, netlist, parasitics and timing of the changed layout
 $(ECO_DEF): private export ECO_ROUTED_DEF = $(ECO_BUILD)/results/eco_routed.def
+$(ECO_DEF): private export ECO_CHANGES    = eco/changes.txt
 $(ECO_DEF): private export FLOW_RESULTS   = $(ECO_BUILD)/results
 $(ECO_DEF): private export FLOW_REPORTS   = $(ECO_BUILD)/reports
-$(ECO_DEF).sha256: $(ECO_ROUTED_DEF) flow/eco_final.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
+$(ECO_DEF).sha256: $(ECO_ROUTED_DEF) eco/changes.txt flow/eco_final.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
 $(ECO_DEF): $(ECO_DEF).sha256
 	mkdir -p $(ECO_REPORTS)
 	$(call layout,flow/eco_final.tcl,$(ECO_LOGS)/eco_final.log)
@@ -152,3 +154,47 @@ eco-equiv-cases: $(RELEASE_DEF) $(ECO_RTL_SOURCES)
 	  echo "the layout of release 1.1 passed against the patched RTL"; exit 1; fi
 	$(call equiv_refuted,$(ECO_EQUIV)/release_1_1/layout,reg_rdata)
 	@echo "equivalence cases: the layout of release 1.1 fails at the changed read data"
+
+# =============================================================================
+# Checks and views of the changed layout
+# =============================================================================
+
+# The layout checks, simulations and views of the Makefile, pointed at the
+# changed layout, its chain table and the patched RTL
+ECO_VIEWS       = $(ECO_BUILD)/views
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) \
+                    LAYOUT_DEF=$(ECO_DEF) LAYOUT_GDS=$(ECO_GDS) VIEWS_DIR=$(ECO_VIEWS) \
+                    FLOW_REPORTS=$(ECO_REPORTS) FLOW_LOGS=$(ECO_LOGS) SIM_BUILD=$(ECO_BUILD)/simchk \
+                    SCAN_CHAIN_LIST=$(ECO_RESULTS)/scan_chains.txt RTL_SOURCES="$(ECO_RTL_SOURCES)"
+
+.PHONY: eco-views eco-clock-report eco-checks eco-signoff-checks eco-signoff-run eco-signoff
+eco-views: $(ECO_DEF) $(ECO_GDS)
+	$(ECO_LAYOUT_MAKE) views
+
+eco-clock-report: $(ECO_DEF)
+	$(ECO_LAYOUT_MAKE) clock-report
+
+# Every own check of release 1.2 that the whole sign-off runs
+eco-checks: $(ECO_DEF) $(ECO_GDS) $(ECO_RTL_SOURCES)
+	$(ECO_LAYOUT_MAKE) clock-report check-utilization check-topmetal2 scan-shift scan-shift-cases \
+	  four-state four-state-netlist capture-report
+
+eco-signoff-checks: check-release-1p1 eco-checks eco-equiv eco-equiv-cases eco-gds-compare eco-gds-cases \
+                    eco-bench eco-bench-cases
+
+eco-signoff-run: $(ECO_GDS) eco-views eco-synth eco-sources
+	$(SIGNOFF) run signoff/difrx_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+eco-signoff: eco-signoff-checks eco-signoff-run
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+.PHONY: eco-ci-function
+eco-ci-function: eco-sources
+	$(SIGNOFF) run signoff/difrx_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-function-eco
+
+-include eco/bench.mk
+-include eco/gds.mk

@@ -48,15 +48,26 @@ report_clock_skew -digits 3 > $::env(FLOW_REPORTS)/clock_skew_eco.rpt
 report_design_area
 puts "antenna violations $antennas"
 
-# The flag's own paths
-set flag [get_cells spare_12_sdfrbp_0]
-foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -to $flag -digits 3 -format full_clock_expanded \
-    > $::env(FLOW_REPORTS)/flag_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -to $flag -digits 3 -format full_clock_expanded \
-    > $::env(FLOW_REPORTS)/flag_hold_$corner.rpt
-  report_checks -corner $corner -path_delay max -from $flag -digits 3 \
-    > $::env(FLOW_REPORTS)/flag_out_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -from $flag -digits 3 \
-    > $::env(FLOW_REPORTS)/flag_out_hold_$corner.rpt
+# Paths into and out of each spare flop that the change takes
+set flops {}
+set list_file [open $::env(ECO_CHANGES)]
+while {[gets $list_file line] >= 0} {
+  if {[lindex $line 0] eq "spare" && [lindex $line 2] eq "scan_flop"} {
+    lappend flops [lindex $line 1]
+  }
+}
+close $list_file
+
+foreach flop $flops {
+  set report $::env(FLOW_REPORTS)/paths_$flop.rpt
+  set channel [open $report w]
+  close $channel
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      report_checks -corner $corner -path_delay $check -through [get_pins $flop/D] \
+        -format full_clock_expanded -digits 3 >> $report
+      report_checks -corner $corner -path_delay $check -from [get_pins $flop/CLK] \
+        -digits 3 >> $report
+    }
+  }
 }

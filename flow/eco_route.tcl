@@ -7,8 +7,10 @@
 # the router only avoids, and the changed nets are routed around it. A pass
 # routes the changed nets of one kind on the layers of ECO_ROUTE_LAYERS. A
 # changed net routed by an earlier pass is held too, and one of a later pass
-# waits without wires. Clock nets go first, on Metal2 and Metal3, so that
-# the fill's keep-outs round them reach no higher than Metal5.
+# waits without wires. Clock nets are routed on Metal1 and Metal2, because
+# the fill keeps clear of a clock wire up to two layers above it, and Metal3
+# is the highest layer that the other changed nets leave to be filled again
+# anyway.
 source flow/load.tcl
 if {[file extension $::env(ECO_ROUTE_DB)] eq ".def"} {
   read_def $::env(ECO_ROUTE_DB)
