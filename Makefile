@@ -595,7 +595,8 @@ views-cases: $(VIEW_ARC_FILES) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_NETLIST)
 
 ci-place: check-floorplan-cases flow-cases check-floorplan early
 
-ci: ci-function eco-ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
+ci: ci-function eco-ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases \
+    eco-bench eco-bench-cases eco-model-check
 
 # =============================================================================
 # Sign-off

@@ -180,7 +180,7 @@ eco-checks: $(ECO_DEF) $(ECO_GDS) $(ECO_RTL_SOURCES)
 	  four-state four-state-netlist capture-report
 
 eco-signoff-checks: check-release-1p1 eco-checks eco-equiv eco-equiv-cases eco-gds-compare eco-gds-cases \
-                    eco-bench eco-bench-cases
+                    eco-bench eco-bench-cases eco-model-check
 
 eco-signoff-run: $(ECO_GDS) eco-views eco-synth eco-sources
 	$(SIGNOFF) run signoff/difrx_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
@@ -196,5 +196,5 @@ eco-ci-function: eco-sources
 	$(SIGNOFF) run signoff/difrx_eco.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-function-eco
 
--include eco/bench.mk
+include eco/bench.mk
 -include eco/gds.mk
