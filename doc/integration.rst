@@ -7,7 +7,9 @@ DIFRX Integration Notes
 
 DIFRX is delivered as a hard block with its GDS, LEF, Liberty views of the
 slow, typical and fast corners, routed netlist, SPEF, the constraints of
-its three modes and a list of its spare cells. The modem carries two instances, one for each IF stream. Ports
+its three modes and a list of its spare cells. These notes describe release
+1.2, a metal-only change of release 1.1 (section 1.4). The modem carries
+two instances, one for each IF stream. Ports
 lie on the edges listed in DIFRX Ports and Registers, section 1, with
 ``clk_core`` in the middle of the north edge. The block uses Metal1 to
 Metal5 for signals and TopMetal1 for its supply straps and pins. TopMetal2
@@ -96,6 +98,77 @@ hand-off files lists each spare with its cell, kind, place and orientation,
 and each cluster's centre. A fix cuts the spare's inputs from their tie net
 and connects them and the output in metal, and a spare flop used in a fix
 also needs its clock and reset connected.
+
+1.4 Release 1.2
+---------------
+
+Release 1.2 adds the sticky status bit ``DELAY_CLAMPED`` (``STATUS[4]``),
+set by every write of ``DELAY`` that the port clamps, and sets the metal
+revision in the low byte of ``ID`` to 1, so that ``ID`` reads 0xD1F0_0101
+(DIFRX Ports and Registers, section 2.2). Software can tell the release by
+``ID`` alone. The change is made in metal on the layout of release 1.1. No
+cell is added, moved or resized, and every layer below Metal1 is as in 1.1.
+The masks that change against 1.1 are listed below, with the reason for
+each (run signoff-8).
+
+.. table::
+
+   ==================  ==============================================
+   Mask                Reason
+   ==================  ==============================================
+   Metal1, Via1        pin access of the spare cells and the changed
+                       gates, clock wire to the spare flop, fill
+   Metal2, Via2        changed nets and clock wire, fill
+   Metal3, Via3        changed nets, fill
+   Metal4              changed nets, fill
+   ==================  ==============================================
+
+Every other mask, Activ and its fill, GatPoly, Cont, the wells and
+implants, Via4, Metal5, TopVia1 and TopMetal1 with their fill, is as
+released in 1.1. The spare cells used are listed below. Each is marked
+``used`` in ``difrx_spare_cells.txt`` with its function.
+
+.. table::
+
+   ====================  =========  ============  ==========================================
+   Spare                 Kind       Place (um)    Function
+   ====================  =========  ============  ==========================================
+   spare_12_sdfrbp_0     scan flop  1020, 465     ``DELAY_CLAMPED`` register, on a
+                                                  ``clk_div4`` leaf, chain 4 after
+                                                  ``u_regs/gain[8]``
+   spare_12_nand2_0      nand2      1020, 465     ``DELAY`` data outside 1 to 204
+   spare_12_inv_0        inverter   1020, 465     ``DELAY`` write
+   spare_12_inv_1        inverter   1020, 465     request data bit 4
+   spare_12_nand2_1      nand2      1020, 465     no W1C of bit 4
+   spare_12_a22oi_0      and_or     1020, 465     next flag value, inverted
+   spare_12_nor2_0       nor2       1020, 465     next flag value
+   spare_05_mux2_0       mux2       1008, 283     ``STATUS`` read value bit 4
+   spare_05_nor2_0       nor2       1008, 283     ``ID`` read value bit 0, inverted
+   spare_05_inv_0        inverter   1008, 283     ``ID`` read value bit 0
+   ====================  =========  ============  ==========================================
+
+Places are those of each cluster's flop. The spares left for later fixes
+are listed below by kind.
+
+.. table::
+
+   =========  =====  ====  ====
+   Kind       1.1    Used  Left
+   =========  =====  ====  ====
+   inverter   150    3     147
+   nand2      150    2     148
+   nor2       150    2     148
+   and_or     150    1     149
+   mux2       75     1     74
+   buffer     75     0     75
+   scan_flop  75     1     74
+   total      825    10    815
+   =========  =====  ====  ====
+
+The new flop is a ``clk_div4`` sink and the 458th flop of chain 4, so a
+shift takes the same 838 ``scan_clk`` pulses as before (section 5.1). Its
+insertion delay, and the figures of every clock, are in
+``clock_slow.rpt`` of the hand-off files.
 
 2 Divider Sync
 ==============
@@ -215,7 +288,7 @@ by ``scan_clk`` through its root multiplexer.
    1      scan_in[1]   scan_out[1]   837    clk_core
    2      scan_in[2]   scan_out[2]   572    clk_mac
    3      scan_in[3]   scan_out[3]   838    clk_core
-   4      scan_in[4]   scan_out[4]   457    clk_div4
+   4      scan_in[4]   scan_out[4]   458    clk_div4
    5      scan_in[5]   scan_out[5]   707    clk_div2
    6      scan_in[6]   scan_out[6]   837    clk_core
    7      scan_in[7]   scan_out[7]   838    clk_core
@@ -281,9 +354,9 @@ layout are listed in run record signoff-5.
 ================
 
 The views of the routed block are built from the delivered layout of
-release 1.1, after the ECO stages and the spare cells, with ``make views``,
-and checked with ``make views-check``. The
-files handed over are listed below.
+release 1.2, the metal change of section 1.4 on the layout of release 1.1,
+with ``make eco-views``. The views of release 1.1 come from ``make views``,
+which ``make views-check`` checks. The files handed over are listed below.
 
 .. table::
 

@@ -65,7 +65,7 @@ ECO_UNFILLED_GDS = $(ECO_RESULTS)/eco_unfilled.gds
 ECO_GDS         = $(ECO_RESULTS)/eco.gds
 
 # Clock nets are routed on Metal1 and Metal2, so that the fill's keep-outs
-# round them reach Metal3 at most, and every other changed net up to Metal4.
+# round them reach Metal4 at most, and every other changed net up to Metal4.
 ECO_CLOCK_LAYERS  = Metal1-Metal2
 ECO_SIGNAL_LAYERS = Metal2-Metal4
 
@@ -197,4 +197,4 @@ eco-ci-function: eco-sources
 	  --out build/signoff/ci-function-eco
 
 include eco/bench.mk
--include eco/gds.mk
+include eco/gds.mk

@@ -8,7 +8,7 @@
 # routes the changed nets of one kind on the layers of ECO_ROUTE_LAYERS. A
 # changed net routed by an earlier pass is held too, and one of a later pass
 # waits without wires. Clock nets are routed on Metal1 and Metal2, because
-# the fill keeps clear of a clock wire up to two layers above it, and Metal3
+# the fill keeps clear of a clock wire up to two layers above it, and Metal4
 # is the highest layer that the other changed nets leave to be filled again
 # anyway.
 source flow/load.tcl
