@@ -203,7 +203,9 @@ contains the constraints' derates and ``sg13g2_buf_4`` driver at the pin, and
 no clock uncertainty, which the chip adds for its own clock. The figures
 come from ``make port-window`` on the delivered layout of release 1.1, as
 rebuilt in run signoff-5 (DEF sha256 9b522163), with the slow corner's
-maximum and the fast corner's minimum wire values.
+maximum and the fast corner's minimum wire values. Release 1.2 changes no
+wire of the ``clk_core`` tree or of the path from ``div_sync``, so they hold
+for it too.
 
 .. table::
 

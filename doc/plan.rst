@@ -623,6 +623,17 @@ The fill keeps 1.0 um from signal wires where the density allows and
 farther from the clock tree's wires, on their layer and two levels above
 and below, so that the insertion windows hold with its capacitance.
 
+Release 1.2 makes a functional change through the spare cells alone: the
+sticky status bit ``DELAY_CLAMPED`` (``STATUS[4]``), set by every clamped
+write of ``DELAY``, and the metal revision in the low byte of ``ID``
+(DIFRX Ports and Registers, section 2.2). The flag is a spare scan flop on
+a ``clk_div4`` leaf near the register port, reset with the register port
+and stitched into chain 4, and nine gates of two clusters form its next
+value and the two read-data terms. Every cell and every layer below Metal1
+stay as in 1.1. The changed nets are routed on Metal1 to Metal4, the clock
+wire on Metal1 and Metal2 so that the fill's keep-outs round it stay on
+layers that change anyway, and fill is redone on Metal1 to Metal4 only.
+
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5
 and TopMetal1 straps, with supply pins on TopMetal1 and Metal5 straps across
 each SRAM's supply pins. The block draws nothing on TopMetal2. Static drop

@@ -198,3 +198,17 @@ eco-ci-function: eco-sources
 
 include eco/bench.mk
 include eco/gds.mk
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+# The README's picture from the GDS of release 1.2, and the wires that the
+# ECO adds (red) and takes away (blue) against 1.1, both committed
+.PHONY: eco-images
+eco-images: $(ECO_GDS) $(RELEASE_GDS) flow/routed_image.py flow/eco_image.py
+	mkdir -p doc/images $(ECO_LOGS)
+	GDS_FILE=$(ECO_GDS) IMAGE_FILE=doc/images/difrx_routed.png IMAGE_WIDTH=640 \
+	  klayout -zz -r flow/routed_image.py > $(ECO_LOGS)/readme_image.log 2>&1
+	BASE_GDS=$(RELEASE_GDS) ECO_GDS=$(ECO_GDS) IMAGE_FILE=doc/images/difrx_eco_change.png IMAGE_WIDTH=560 \
+	  klayout -zz -r flow/eco_image.py > $(ECO_LOGS)/eco_image.log 2>&1 || { tail -5 $(ECO_LOGS)/eco_image.log; exit 1; }
