@@ -73,7 +73,9 @@ shut in the pin of a tie cell that a signal net must reach (DRT-0073).
    ======  ====  ======  ======================================
 
 Both passes ended with no violation, and the final stage found no DRC
-violation and no antenna violation on the spliced layout.
+violation and no antenna violation on the spliced layout. The wires added
+(red) and taken away (blue) are drawn in doc/images/difrx_eco_change.png
+(``make eco-images``).
 
 .. code-block:: text
 
