@@ -39,3 +39,4 @@ release-4,release,0.422,0.000,0.094,0,1,2084504,"signoff --release on 5e210d3 wi
 eco-3,eco,0.422,0.000,0.094,0,0,2084504,"release 1.2 metal-only change on the 1.1 layout (75b48ed): 10 spares, 31 nets rerouted (signal M2-M4, clock M1-M2), router DRC 0, antenna 0; new clk_div4 sink 2.827 ns; masks changed Metal1-Metal4 and Via1-Via3; own equivalence against the patched RTL passed and the 1.1 layout failed at reg_rdata[0]; timing from the sign-off trial on the same layout"
 bench-3,bench,,,,,,,"release 1.2 bench (688244f): flag and ID checks fail on the released RTL, seven bad copies each stopped; standard draw 29/30 and 18/20; second draw 23/30 before and 28/30 after eco/tb_probe.patch; coverage 98.7% lines, 97.9% branches"
 signoff-8,signoff,0.422,0.000,0.094,0,1,2084504,"whole run from a clean clone of 490c551, 93 min 45 s: difrx (1.1) and difrx_eco (1.2) each SIGNOFF OPEN, 29 passed, drc open on TM2.c alone; 1.2 frozen against the 1.1 DEF: 0 cells added, removed, moved or resized, 31 nets rerouted, Via4 and up unchanged; masks changed Metal1-Metal4 and Via1-Via3; new clk_div4 sink 2.827 ns; every own check passed; difrx_eco figures recorded"
+release-5,release,0.422,0.000,0.094,0,1,2084504,"signoff --release of difrx_eco on 490c551 with the signoff-8 layout: SIGNOFF FAIL on the open TM2.c item alone, 30 passed, lock, frozen and record (18 figures) passed; release 1.2 handed off from 490c551 without sign-off"
