@@ -136,3 +136,60 @@ testbench's ``+test=`` values.
        and the de-jitter wait starts at the first packet after the bit is
        set (plan 6.3).
      - coef, resets
+
+2 Release 1.2 Work Order
+========================
+
+The work order of release 1.2, a functional change made as a metal-only
+ECO, was read against the project, the specification and the sign-off
+command's rules before it was issued. The findings and their fixes are
+listed below, with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With TM2.c open under a 'tool:' row of ``difrx``, the ECO's
+       configuration, which has another name, can at best end open, and
+       the row does not cover it.
+     - high
+     - SIGNOFF OPEN with TM2.c the only open item closes the job, under a
+       'tool:' row of ``difrx_eco``, and the README says that 1.2 is not
+       signed off.
+     - signoff-8, release-5
+   * - E2
+     - The released bench expects ``STATUS`` 0x02 after a clamped write and
+       ``ID`` 0xD1F0_0100, so keeping every check fails on the patched RTL.
+     - high
+     - The patched bench keeps every check and changes only the expected
+       values that 1.2 changes, listed in the patch's header.
+     - bench-3
+   * - E3
+     - Checks of a flag that stays 0 pass on the unpatched RTL, so they
+       can't be seen to fail there.
+     - high
+     - The set flag and the ``ID`` fail on the unpatched RTL, and every
+       other new check on a bad copy of the patched RTL.
+     - bench-3 (``make eco-bench-cases``)
+   * - E4
+     - The fill keeps clear of clock wires on their own and nearby layers,
+       so a new clock wire refilled on its own layer alone would leave old
+       fill within its keep-out.
+     - high
+     - Fill is redone on every changed layer and on every layer that a new
+       clock wire's keep-out reaches. The clock wire is routed on Metal1
+       and Metal2, so that reach ends at Metal4.
+     - eco-3, signoff-8 (``make eco-gds-compare``)
+   * - E5
+     - "A set in the cycle of its clear wins" describes a case that can't
+       happen, since both are register writes performed one at a time.
+     - medium
+     - The conflicts table of DIFRX Ports and Registers, section 3, states
+       that they can't meet.
+     - interface section 3
