@@ -165,10 +165,15 @@ are listed below by kind.
    total      825    10    815
    =========  =====  ====  ====
 
-The new flop is a ``clk_div4`` sink and the 458th flop of chain 4, so a
-shift takes the same 838 ``scan_clk`` pulses as before (section 5.1). Its
-insertion delay, and the figures of every clock, are in
-``clock_slow.rpt`` of the hand-off files.
+The new flop is a ``clk_div4`` sink and flop 287 of the 458 of chain 4,
+between ``u_regs/gain[8]`` and ``u_regs/gain[11]``, so a shift takes the
+same 838 ``scan_clk`` pulses as before (section 5.1). The routed netlist of
+the hand-off files holds the new chain, and the flow's chain table
+(``scan_chains.txt``, written by flow/eco_netlist.tcl) lists every flop of
+every chain in order. The new flop lies 2.827 ns after the ``clk_core`` pin
+at the slow corner, the latest ``clk_div4`` sink and 0.173 ns inside its
+window, and the figures of every clock are in ``clock_slow.rpt`` of the
+hand-off files (run signoff-8).
 
 2 Divider Sync
 ==============
