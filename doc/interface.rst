@@ -70,7 +70,8 @@ addresses read 0 and ignore writes, and every access is acknowledged.
    =============  =============  ===  ===========  ======================================
    Address        Name           Acc  Reset        Function
    =============  =============  ===  ===========  ======================================
-   0x000          ID             RO   0xD1F0_0101  block identifier, [7:0] metal revision
+   0x000          ID             RO   0xD1F0_0200  block identifier, [15:8] full-layer
+                                                   revision, [7:0] metal revision
    0x001          CTRL           RW   0            [0] RUN: starts playout and resampler
    0x002          STATUS         RW   0x1          [0] IDLE (RO), [1] PLAYING (RO),
                                                    [2] COEF_REFUSED (W1C),
@@ -105,10 +106,25 @@ the loop holds no integral term and both gains are 0.
 From release 1.2, every write of ``DELAY`` whose 32-bit data lies outside
 1 to 204, the writes that are clamped, sets ``DELAY_CLAMPED``. A write of
 ``STATUS`` with bit 4 set clears it. Like the other sticky bits, it is
-cleared by ``rst_core_n`` and kept through ``rst_mac_n`` alone. The low byte
-of ``ID`` counts metal revisions of the block. It reads 0x00 in releases
-1.0 and 1.1 (``ID`` = 0xD1F0_0100) and 0x01 in release 1.2. In the earlier
+cleared by ``rst_core_n`` and kept through ``rst_mac_n`` alone. In the earlier
 releases ``STATUS[4]`` reads 0.
+
+``ID[31:16]`` reads 0xD1F0 in every release. ``ID[15:8]`` is the full-layer
+revision, which counts releases with a new set of masks, and ``ID[7:0]`` the
+metal revision, which counts metal-only releases on one full-layer release
+and starts at 0x00 with each of them. The revisions of each release are
+listed below.
+
+.. table::
+
+   =======  ===================  ==============  ===========
+   Release  Full-layer revision  Metal revision  ``ID``
+   =======  ===================  ==============  ===========
+   1.0      0x01                 0x00            0xD1F0_0100
+   1.1      0x01                 0x00            0xD1F0_0100
+   1.2      0x01                 0x01            0xD1F0_0101
+   2.0      0x02                 0x00            0xD1F0_0200
+   =======  ===================  ==============  ===========
 
 3 Ordering and Conflicts
 ========================

@@ -65,6 +65,28 @@ REGISTER = {
     "COEF":          0x100,
 }
 
+BLOCK_ID        = 0xD1F0_0200
+DELAY_MIN       = 1
+DELAY_MAX       = 204
+
+STATUS_IDLE     = 1 << 0
+STATUS_PLAYING  = 1 << 1
+STATUS_REFUSED  = 1 << 2
+STATUS_SLIP     = 1 << 3
+STATUS_CLAMPED  = 1 << 4
+STATUS_STICKY   = STATUS_REFUSED | STATUS_SLIP | STATUS_CLAMPED
+
+SETTINGS = {
+    "CTRL":          (0x0000_0001, 0),
+    "STREAM_ID":     (MASK32,      0),
+    "DELAY":         (0x0000_00FF, 40),
+    "GAIN":          (0x0000_FFFF, 0x1000),
+    "LOOP_KP":       (0x0000_FFFF, 0),
+    "LOOP_KI":       (0x0000_FFFF, 0),
+    "MU_SHIFT":      (0x0000_000F, 4),
+    "NCO_NOMINAL":   (MASK32,      WORD_ONE),
+}
+
 COUNTERS = ("CNT_ACCEPT", "CNT_LOST", "CNT_LATE", "CNT_EARLY", "CNT_BUSY",
             "CNT_MALFORMED", "CNT_STREAM", "CNT_SEQ_GAP", "CNT_RESTART")
 
@@ -574,3 +596,48 @@ class Timeline:
             self.fifo -= total >> 30
             self.phase = total & (WORD_ONE - 1)
             self.outputs.append(now)
+
+# -----------------------------------------------------------------------------
+# Register port
+# -----------------------------------------------------------------------------
+
+def clamp_delay(value):
+    return max(DELAY_MIN, min(DELAY_MAX, value & MASK32))
+
+
+class Registers:
+    """Settings and sticky STATUS bits of the register port.
+
+    IDLE and PLAYING belong to the playout and are given to read().
+    """
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.settings = {name: reset for name, (_, reset) in SETTINGS.items()}
+        self.sticky   = 0
+
+    def mac_reset(self):
+        """rst_mac_n does not reach the register port."""
+
+    def set_status(self, bit):
+        self.sticky |= bit & STATUS_STICKY
+
+    def write(self, name, data):
+        data &= MASK32
+        if name == "DELAY":
+            if clamp_delay(data) != data:
+                self.sticky |= STATUS_CLAMPED
+            self.settings[name] = clamp_delay(data)
+        elif name == "STATUS":
+            self.sticky &= ~(data & STATUS_STICKY)
+        elif name in SETTINGS:
+            self.settings[name] = data & SETTINGS[name][0]
+
+    def read(self, name, idle=True, playing=False):
+        if name == "ID":
+            return BLOCK_ID
+        if name == "STATUS":
+            return self.sticky | (STATUS_IDLE if idle else 0) | (STATUS_PLAYING if playing else 0)
+        return self.settings[name]

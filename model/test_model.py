@@ -10,8 +10,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from difrx_model import (HALF_WINDOW_PS, PACKET_WORDS, PERIOD_PS, TSF_LIMIT,
-                         WORD_ONE, Ingress, Predictor, RecoveryLoop, Resampler,
+from difrx_model import (HALF_WINDOW_PS, PACKET_WORDS, PERIOD_PS, STATUS_CLAMPED,
+                         STATUS_IDLE, STATUS_REFUSED, TSF_LIMIT, WORD_ONE,
+                         Ingress, Predictor, RecoveryLoop, Registers, Resampler,
                          Timeline, acceptance, coefficient, difi_packet,
                          header_word, interpolator, pack_sample, saturate,
                          timestamp_offset, unpack_sample)
@@ -191,6 +192,40 @@ def test_timeline_conceals_missing_packet(missing=5):
     timeline = Timeline(config, packets, starts).run(starts[-1] + 30_000)
     played = [turn["payload"][0] if turn["payload"] else None for turn in timeline.turns[:10]]
     assert played == [pack_sample(index, 0) if index != 5 else None for index in range(10)]
+
+# -----------------------------------------------------------------------------
+# Register port
+# -----------------------------------------------------------------------------
+
+def test_register_id(full_layer_revision=2, metal_revision=0):
+    assert Registers().read("ID") == 0xD1F0_0000 | full_layer_revision << 8 | metal_revision
+
+
+def test_delay_clamped_flag(clamped_bit=STATUS_CLAMPED):
+    registers = Registers()
+    idle = registers.read("STATUS")
+    assert idle == STATUS_IDLE
+    for written, stored, clamped in ((1, 1, False), (204, 204, False), (0, 1, True),
+                                     (205, 204, True), (0x100, 204, True),
+                                     (0x128, 204, True), (0xFFFF_FFFF, 204, True)):
+        registers.write("DELAY", written)
+        assert registers.read("DELAY") == stored, written
+        assert registers.read("STATUS") == idle | (clamped_bit if clamped else 0), written
+        registers.write("STATUS", 0xFFFF_FFEF)
+        assert registers.read("STATUS") == idle | (clamped_bit if clamped else 0), written
+        registers.write("STATUS", clamped_bit)
+        assert registers.read("STATUS") == idle, written
+
+    # sticky through in-range writes, rst_mac_n and other W1C bits
+    registers.write("DELAY", 0)
+    registers.set_status(STATUS_REFUSED)
+    registers.write("DELAY", 77)
+    registers.mac_reset()
+    registers.write("STATUS", STATUS_REFUSED)
+    assert registers.read("STATUS") == idle | clamped_bit
+    assert registers.read("DELAY") == 77
+    registers.core_reset()
+    assert registers.read("STATUS") == idle and registers.read("DELAY") == 40
 
 # -----------------------------------------------------------------------------
 # Main
