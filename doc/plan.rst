@@ -770,6 +770,50 @@ only as delay, and the run bit may change in any cycle, faster than the
 register port allows. A fault that needs more slots than the runs above is
 not covered.
 
+9.2 Internal names
+------------------
+
+The latency probes of the testbench time the predictor and the recovery loop
+against the budgets of section 8 in the RTL runs of ``make bench-latency``.
+They count cycles on clocks that no unit's clock gate can stop, ``clk_core``
+at the testbench and ``clk_div4`` at the divider's output in ``u_clkrst``, so
+that a gate in front of a unit cannot hide the cycles in which it holds the
+unit's clock. ``make bench-cases`` shows each probe failing on copies of the
+RTL that answer one cycle late, and on copies whose predictor or loop clock
+is held off by a gate. The four-state testbench reads the divided clocks.
+The sign-off bench reads no internal name.
+
+The names that the testbenches read inside ``difrx`` are listed below.
+Release 2.0 keeps each of them with its function, and places every new clock
+gate between ``u_clkrst`` and the unit that it clocks.
+
+.. table::
+
+   =======================================  ===============  ====================================
+   Name                                     Read by          Function
+   =======================================  ===============  ====================================
+   ``u_clkrst.div4_clk``                    latency probes   ``clk_div4`` at the divider's
+                                                             output, counted for the loop
+   ``u_conceal.rst_n``                      latency probes   predictor reset, before which
+                                                             nothing is timed
+   ``u_conceal.issue_valid``,               latency probes   sample issued, and whether it was
+   ``issue_ready``, ``issue_real``                           received or predicted
+   ``u_conceal.predict_valid``              latency probes   prediction taken by the playout
+   ``u_conceal.stage[8]``                   latency probes   last weight writes of a sample
+   ``u_recovery.rst_n``                     latency probes   loop reset, before which nothing is
+                                                             timed
+   ``u_recovery.pair_toggle``,              latency probes   new pair and its loop error
+   ``pair_error``
+   ``u_recovery.loop_kp``, ``loop_ki``,     latency probes   settings from which the testbench
+   ``nco_nominal``                                           forms the expected word
+   ``u_recovery.nco_word``                  latency probes   the loop's NCO word
+   ``div2_clk``, ``div4_clk``               four-state, RTL  divided clocks, read for unknown
+                                                             values
+   ``u_clkrst/u_div2_gate/u_cell`` and      four-state,      the same clocks in the routed
+   ``u_clkrst/u_div4_gate/u_cell``,         netlist          netlist
+   pin ``GCLK``
+   =======================================  ===============  ====================================
+
 10 RTL Freeze
 =============
 
