@@ -219,39 +219,91 @@ $(LATENCY_RUNS): latency-%: $(SIM_CELLS)
 	$(call bench_pass,$(BENCH_LOGS)/latency_$*.log,$(BENCH_FILES) +test=$*)
 	grep 'INFO latency' $(BENCH_LOGS)/latency_$*.log
 
-# Slot ownership kept across rst_mac_n must fail the sweep of the handover,
-# and counters left out of reset must fail from a random start. A prediction
-# flagged a cycle late must fail the loss run, and so must the last weight
-# writes a cycle late. A recovery loop one flop longer at each end must fail
-# a run with the loop closed.
-BENCH_CASE_RTL   = $(BENCH_CASES)/rtl_owned $(BENCH_CASES)/rtl_counters \
-                   $(BENCH_CASES)/rtl_prediction $(BENCH_CASES)/rtl_adaptation $(BENCH_CASES)/rtl_word
+# Release 1.2's DELAY_CLAMPED: set by clamped writes, cleared by its W1C and
+# rst_core_n, kept through rst_mac_n
+bench-clamp: $(SIM_CELLS)
+	$(call bench_pass,$(BENCH_LOGS)/clamp.log,$(BENCH_FILES) +test=clamp)
 
-bench-cases: $(SIM_CELLS) tests/cases/resets/owned_on_core_reset.patch tests/cases/resets/counters_unreset.patch \
-             tests/cases/latency/prediction_late.patch tests/cases/latency/adaptation_late.patch \
-             tests/cases/latency/word_late.patch
-	rm -rf $(BENCH_CASES)
-	$(foreach copy,$(BENCH_CASE_RTL),mkdir -p $(copy) && cp --parents $(RTL_SOURCES) $(copy);)
-	patch -s -p1 -d $(BENCH_CASES)/rtl_owned < tests/cases/resets/owned_on_core_reset.patch
-	patch -s -p1 -d $(BENCH_CASES)/rtl_counters < tests/cases/resets/counters_unreset.patch
-	patch -s -p1 -d $(BENCH_CASES)/rtl_prediction < tests/cases/latency/prediction_late.patch
-	patch -s -p1 -d $(BENCH_CASES)/rtl_adaptation < tests/cases/latency/adaptation_late.patch
-	patch -s -p1 -d $(BENCH_CASES)/rtl_word < tests/cases/latency/word_late.patch
-	$(call bench_fail,$(BENCH_CASES)/owned.log, \
-	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_owned/,$(RTL_SOURCES)) tb/difrx_tb.sv \
-	  +test=reset_sweep +crossing=handover, \
-	  is a prediction, yet no slot was lost)
-	$(call bench_fail,$(BENCH_CASES)/counters.log, \
-	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_counters/,$(RTL_SOURCES)) tb/difrx_tb.sv \
-	  --two-state=random:1 --two-state-module difrx +test=workload, \
-	  at the end of the run)
-	$(call bench_fail,$(BENCH_CASES)/prediction.log, \
-	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_prediction/,$(RTL_SOURCES)) tb/difrx_tb.sv +test=loss, \
-	  predictor latency: prediction 9 clk_core cycles after its issue)
-	$(call bench_fail,$(BENCH_CASES)/adaptation.log, \
-	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_adaptation/,$(RTL_SOURCES)) tb/difrx_tb.sv +test=loss, \
-	  predictor latency: adaptation 9 clk_core cycles after its issue)
-	$(call bench_fail,$(BENCH_CASES)/word.log, \
-	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/rtl_word/,$(RTL_SOURCES)) tb/difrx_tb.sv +test=ppm_fast, \
-	  recovery latency: NCO word 7 clk_div4 cycles after its pair)
-	@echo "bench cases: every bad input was found"
+# =============================================================================
+# Bad copies of the RTL
+# =============================================================================
+
+# Each case copies the RTL, applies its patch and runs the bench with its
+# arguments, which must fail for its reason. A case's name gives the folder
+# of its copy and the name of its log under BENCH_CASES.
+
+# Resets
+owned_patch                   = tests/cases/resets/owned_on_core_reset.patch
+owned_arguments               = +test=reset_sweep +crossing=handover
+owned_reason                  = is a prediction, yet no slot was lost
+counters_patch                = tests/cases/resets/counters_unreset.patch
+counters_arguments            = --two-state=random:1 --two-state-module difrx +test=workload
+counters_reason               = at the end of the run
+
+# Latency, one cycle late in the unit
+prediction_patch              = tests/cases/latency/prediction_late.patch
+prediction_arguments          = +test=loss
+prediction_reason             = predictor latency: prediction 9 clk_core cycles after its issue
+adaptation_patch              = tests/cases/latency/adaptation_late.patch
+adaptation_arguments          = +test=loss
+adaptation_reason             = predictor latency: adaptation 9 clk_core cycles after its issue
+word_patch                    = tests/cases/latency/word_late.patch
+word_arguments                = +test=ppm_fast
+word_reason                   = recovery latency: NCO word 7 clk_div4 cycles after its pair
+
+# Latency behind a clock gate. The unit's own clock shows its usual count,
+# so only probes on the free-running clocks stop these copies.
+predictor_held_patch          = tests/cases/latency/predictor_clock_held.patch
+predictor_held_arguments      = +test=workload
+predictor_held_reason         = predictor latency: prediction 10 clk_core cycles after its issue
+recovery_held_patch           = tests/cases/latency/recovery_clock_held.patch
+recovery_held_arguments       = +test=ppm_fast
+recovery_held_reason          = recovery latency: NCO word 9 clk_div4 cycles after its pair
+
+# ID with the metal revision of release 1.2
+id_metal_revision_patch       = tests/cases/bench/id_metal_revision.patch
+id_metal_revision_arguments   = +test=clamp
+id_metal_revision_reason      = ID reads 0xd1f00101, expected 0xd1f00200 after power-up
+
+# DELAY_CLAMPED bugs
+CLAMP_CASES                   = clamp_every_write clamp_not_sticky clamp_low_byte clamp_clear_any_bit \
+                                clamp_clear_ignored clamp_core_reset_kept clamp_mac_reset_clears
+$(foreach name,$(CLAMP_CASES),$(eval $(name)_patch = tests/cases/bench/$(name).patch) \
+                              $(eval $(name)_arguments = +test=clamp))
+clamp_every_write_reason      = expected 0x00000001 after writing 0x00000001 to DELAY
+clamp_not_sticky_reason       = expected 0x00000011 after an in-range DELAY write that follows
+clamp_low_byte_reason         = expected 0x00000011 after writing 0x00000128 to DELAY
+clamp_clear_any_bit_reason    = expected 0x00000011 after writing 0xffffffef to STATUS
+clamp_clear_ignored_reason    = expected 0x00000001 after writing 0x00000010 to STATUS
+clamp_core_reset_kept_reason  = expected 0x00000001 after rst_core_n alone
+clamp_mac_reset_clears_reason = expected 0x00000011 after rst_mac_n alone
+
+# The RTL of releases 1.0 and 1.1, which has no DELAY_CLAMPED
+release_1p1_clamp_patch       = tests/cases/bench/release_1p1.patch
+release_1p1_clamp_arguments   = +test=clamp
+release_1p1_clamp_reason      = expected 0x00000011 after writing 0x00000000 to DELAY
+release_1p1_coef_patch        = tests/cases/bench/release_1p1.patch
+release_1p1_coef_arguments    = +test=coef
+release_1p1_coef_reason       = expected 0x00000012 after the register checks
+
+BENCH_CASE_NAMES = owned counters prediction adaptation word predictor_held recovery_held \
+                   id_metal_revision $(CLAMP_CASES) release_1p1_clamp release_1p1_coef
+BENCH_CASE_RUNS  = $(addprefix bench-case-,$(BENCH_CASE_NAMES))
+
+# An empty reason would match any log, so every case must give all three.
+$(foreach name,$(BENCH_CASE_NAMES),$(foreach field,patch arguments reason, \
+  $(if $(strip $($(name)_$(field))),,$(error tools/sim.mk: bench case $(name) has no $(field)))))
+
+.PHONY: bench-clamp $(BENCH_CASE_RUNS)
+
+bench-cases: bench-clamp $(BENCH_CASE_RUNS)
+	@echo "bench cases: the clamp run passed and $(words $(BENCH_CASE_NAMES)) bad copies were stopped"
+
+$(BENCH_CASE_RUNS): bench-case-%: $(SIM_CELLS) tb/difrx_tb.sv $(sort $(foreach name,$(BENCH_CASE_NAMES),$($(name)_patch)))
+	rm -rf $(BENCH_CASES)/$* $(BENCH_CASES)/$*.log
+	mkdir -p $(BENCH_CASES)/$*
+	cp --parents $(RTL_SOURCES) $(BENCH_CASES)/$*
+	patch -s -p1 -d $(BENCH_CASES)/$* < $($*_patch)
+	$(call bench_fail,$(BENCH_CASES)/$*.log, \
+	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/$*/,$(RTL_SOURCES)) tb/difrx_tb.sv $($*_arguments), \
+	  $($*_reason))
