@@ -307,3 +307,68 @@ $(BENCH_CASE_RUNS): bench-case-%: $(SIM_CELLS) tb/difrx_tb.sv $(sort $(foreach n
 	$(call bench_fail,$(BENCH_CASES)/$*.log, \
 	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/$*/,$(RTL_SOURCES)) tb/difrx_tb.sv $($*_arguments), \
 	  $($*_reason))
+
+# =============================================================================
+# Register and macro activity of the workload run
+# =============================================================================
+
+ACTIVITY_DIR     = $(SIM_BUILD)/activity
+ACTIVITY_CASES   = $(SIM_BUILD)/activity-cases
+ACTIVITY_SCOPE   = difrx_tb.dut
+ACTIVITY_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ACTIVITY_RUN     = +test=workload +period_ns=$(ACTIVITY_PERIOD)
+ACTIVITY_MONITOR = tb/activity_monitor.sv
+ACTIVITY_MAP     = $(ACTIVITY_DIR)/activity_map.json
+ACTIVITY_LOG     = $(ACTIVITY_DIR)/workload.log
+ACTIVITY_FATES   = $(ACTIVITY_DIR)/register_fates.txt
+ACTIVITY_SCRIPTS = scripts/activity_binds.py scripts/register_activity.py scripts/macro_activity.py
+
+# $(call activity_binds,DESIGN,FOLDER)
+activity_binds   = $(PYTHON) scripts/activity_binds.py --design $(1) --constraints $(SDC_FILE) \
+                     --cells $(SIM_CELL_DIR)/sg13g2_stdcell.v --binds $(2)/activity_binds.sv \
+                     --map $(2)/activity_map.json
+
+# $(call register_tables,LOG,FOLDER)
+register_tables  = $(PYTHON) scripts/register_activity.py --map $(ACTIVITY_MAP) --log $(1) \
+                     --fates $(ACTIVITY_FATES) --scope $(ACTIVITY_SCOPE) --run "$(ACTIVITY_RUN)" --out $(2)
+
+# $(call macro_tables,LOG,FOLDER)
+macro_tables     = $(PYTHON) scripts/macro_activity.py --map $(ACTIVITY_MAP) --log $(1) \
+                     --scope $(ACTIVITY_SCOPE) --run "$(ACTIVITY_RUN)" --out $(2)
+
+.PHONY: activity activity-cases
+
+# The sign-off command takes its power activity from this run, which has no
+# latency probes. Synthesis with free registers tells which flops are
+# constant by construction.
+activity: $(SIM_CELLS) $(ACTIVITY_MONITOR) $(ACTIVITY_SCRIPTS) tools/register_fates.tcl
+	rm -rf $(ACTIVITY_DIR)
+	mkdir -p $(ACTIVITY_DIR)
+	$(call activity_binds,design.json,$(ACTIVITY_DIR))
+	SYNTH_TOP=$(DESIGN_NAME) SYNTH_SOURCES="$(RTL_SOURCES)" REGISTER_FATES=$(ACTIVITY_FATES) \
+	$(GATESYN) tools/register_fates.tcl > $(ACTIVITY_DIR)/register_fates.log 2>&1 \
+	  || { tail -20 $(ACTIVITY_DIR)/register_fates.log; exit 1; }
+	$(call sim_pass,difrx_tb,$(ACTIVITY_LOG), \
+	  $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv $(ACTIVITY_MONITOR) $(ACTIVITY_DIR)/activity_binds.sv \
+	  $(ACTIVITY_RUN), ^BENCH PASS$$)
+	$(call register_tables,$(ACTIVITY_LOG),$(ACTIVITY_DIR))
+	$(call macro_tables,$(ACTIVITY_LOG),$(ACTIVITY_DIR))
+
+# A register in a generate block, and the last run's log without one
+# element of the slot times or with no edges on a write clock
+activity-cases: $(ACTIVITY_SCRIPTS) tests/cases/activity/generate_register.json \
+                tests/cases/activity/generate_register.sv tests/cases/activity/drop_slot_time.sed \
+                tests/cases/activity/stop_write_clock.sed
+	test -f $(ACTIVITY_LOG) || { echo "$(ACTIVITY_LOG): run make activity first"; exit 1; }
+	rm -rf $(ACTIVITY_CASES)
+	mkdir -p $(ACTIVITY_CASES)/generate
+	$(call expect_failure,$(ACTIVITY_CASES)/generate.log,a register in a generate block is not read, \
+	  $(call activity_binds,tests/cases/activity/generate_register.json,$(ACTIVITY_CASES)/generate))
+	sed -f tests/cases/activity/drop_slot_time.sed $(ACTIVITY_LOG) > $(ACTIVITY_CASES)/no_slot_time.log
+	$(call expect_failure,$(ACTIVITY_CASES)/registers.log,slot_linear\[3\]: not in the log, \
+	  $(call register_tables,$(ACTIVITY_CASES)/no_slot_time.log,$(ACTIVITY_CASES)/registers))
+	sed -E -f tests/cases/activity/stop_write_clock.sed $(ACTIVITY_LOG) > $(ACTIVITY_CASES)/write_stopped.log
+	$(call expect_failure,$(ACTIVITY_CASES)/macros.log,has no edges, \
+	  $(call macro_tables,$(ACTIVITY_CASES)/write_stopped.log,$(ACTIVITY_CASES)/macros))
+	@cat $(ACTIVITY_CASES)/generate.log $(ACTIVITY_CASES)/registers.log $(ACTIVITY_CASES)/macros.log
+	@echo "activity cases: every bad input was stopped for its own reason"
