@@ -37,8 +37,12 @@ SHIFT_HOLD_DB  = $(FLOW_RESULTS)/shift_hold.odb
 GLOBAL_DB      = $(FLOW_RESULTS)/global_route.odb
 ROUTED_DB      = $(FLOW_RESULTS)/route.odb
 ECO_FUNC_DB    = $(FLOW_RESULTS)/eco_func.odb
-ECO_DB         = $(FLOW_RESULTS)/eco.odb
+ECO_SHIFT_DB   = $(FLOW_RESULTS)/eco_shift.odb
+ECO_CAPTURE_DB = $(FLOW_RESULTS)/eco_capture.odb
 FINAL_DEF      = $(FLOW_RESULTS)/final.def
+UNFILLED_GDS   = $(FLOW_RESULTS)/final_unfilled.gds
+FINAL_GDS      = $(FLOW_RESULTS)/final.gds
+ROUTED_IMAGE   = $(FLOW_RESULTS)/final.png
 
 # The hand-off views hold the parasitics of each corner as sign-off extracts
 # them, and the layout checks of the final layout read them too.
@@ -47,19 +51,10 @@ CORNER_SPEFS    = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
                     $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 SLOW_SPEF       = $(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef
 FAST_SPEF       = $(VIEWS_DIR)/$(DESIGN_NAME)_fast_1p32V_m40C.spef
-FINAL_GDS      = $(FLOW_RESULTS)/final.gds
-
-# Release 1.1 is an ECO on the final database of release 1.0
-ECO_CAPTURE_DB = $(FLOW_RESULTS)/eco_capture.odb
-SPARES_DB      = $(FLOW_RESULTS)/spares.odb
-RELEASE_DEF    = $(FLOW_RESULTS)/release.def
-UNFILLED_GDS   = $(FLOW_RESULTS)/release_unfilled.gds
-RELEASE_GDS    = $(FLOW_RESULTS)/release.gds
-ROUTED_IMAGE   = $(FLOW_RESULTS)/release.png
 
 # The layout that the checks, the views and sign-off read
-LAYOUT_DEF     ?= $(RELEASE_DEF)
-LAYOUT_GDS     ?= $(RELEASE_GDS)
+LAYOUT_DEF     ?= $(FINAL_DEF)
+LAYOUT_GDS     ?= $(FINAL_GDS)
 LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
 
 # =============================================================================
@@ -98,9 +93,10 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 # =============================================================================
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/load.tcl flow/tracks.tcl flow/macros.tcl \
-                    flow/pins.tcl flow/scan_swap.tcl $(PDN_TCL) flow/supply_check.tcl
-PLACE_SCRIPTS     = flow/place.tcl flow/load.tcl flow/pins.tcl flow/supply_check.tcl \
-                    flow/timing_report.tcl
+                    flow/pins.tcl flow/scan_swap.tcl $(PDN_TCL) flow/supply_check.tcl \
+                    $(FOOTPRINT_RECORD)
+PLACE_SCRIPTS     = flow/place.tcl flow/load.tcl flow/spare_cells.tcl flow/spares.mk \
+                    flow/supply_check.tcl flow/timing_report.tcl
 
 .PHONY: floorplan place image
 floorplan: $(FLOORPLAN_DEF)
@@ -124,16 +120,13 @@ $(PLACED_IMAGE): $(PLACED_IMAGE).sha256
 # reruns the flow from the stage that it touches.
 TIMING_SCRIPTS = flow/load_corners.tcl flow/timing_report.tcl flow/supply_check.tcl
 
-.PHONY: stitch cts route eco final capture spares release gds
+.PHONY: stitch cts route eco final gds
 stitch:  $(STITCHED_DB)
 cts:     $(POST_CTS_DB)
 route:   $(ROUTED_DB)
-eco:     $(ECO_DB)
+eco:     $(ECO_CAPTURE_DB)
 final:   $(FINAL_DEF)
-capture: $(ECO_CAPTURE_DB)
-spares:  $(SPARES_DB)
-release: $(RELEASE_DEF)
-gds:     $(RELEASE_GDS) $(ROUTED_IMAGE)
+gds:     $(FINAL_GDS) $(ROUTED_IMAGE)
 
 $(STITCHED_DB).sha256: $(PLACED_DEF) flow/scan_stitch.tcl $(PLACE_SCRIPTS)
 $(STITCHED_DB): $(STITCHED_DB).sha256
@@ -159,9 +152,9 @@ $(ROUTED_DB).sha256: $(SHIFT_HOLD_DB) flow/detailed_route.tcl $(TIMING_SCRIPTS)
 $(ROUTED_DB): $(ROUTED_DB).sha256
 	$(call layout,flow/detailed_route.tcl,$(FLOW_LOGS)/detailed_route.log)
 
-# The ECO repairs what is left on extracted wires, in functional mode and
-# then in shift, and writes the database that the final stage reads. A pass
-# with nothing to repair writes its database unchanged.
+# The ECO repairs what is left on extracted wires: in functional mode, in
+# shift and then in capture, and writes the database that the final stage
+# reads. A pass with nothing to repair writes its database unchanged.
 ECO_SCRIPTS = flow/eco.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
 
 $(ECO_FUNC_DB).sha256: $(ROUTED_DB) $(SDC_FILE) $(ECO_SCRIPTS)
@@ -169,13 +162,17 @@ $(ECO_FUNC_DB): export ECO_MODE = func
 $(ECO_FUNC_DB): $(ECO_FUNC_DB).sha256
 	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_func.log)
 
-$(ECO_DB).sha256: $(ECO_FUNC_DB) $(SHIFT_SDC_FILE) $(ECO_SCRIPTS)
-$(ECO_DB): export ECO_MODE = shift
-$(ECO_DB): $(ECO_DB).sha256
+$(ECO_SHIFT_DB).sha256: $(ECO_FUNC_DB) $(SHIFT_SDC_FILE) $(ECO_SCRIPTS)
+$(ECO_SHIFT_DB): export ECO_MODE = shift
+$(ECO_SHIFT_DB): $(ECO_SHIFT_DB).sha256
 	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_shift.log)
 
-$(FINAL_DEF).sha256: $(ECO_DB) flow/final.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
-$(FINAL_DEF): export FINAL_STAGE = final
+$(ECO_CAPTURE_DB).sha256: $(ECO_SHIFT_DB) $(CAPTURE_SDC_FILE) $(ECO_SCRIPTS)
+$(ECO_CAPTURE_DB): export ECO_MODE = capture
+$(ECO_CAPTURE_DB): $(ECO_CAPTURE_DB).sha256
+	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_capture.log)
+
+$(FINAL_DEF).sha256: $(ECO_CAPTURE_DB) flow/final.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
 $(FINAL_DEF): $(FINAL_DEF).sha256
 	$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log)
 
@@ -183,63 +180,29 @@ $(FINAL_DEF): $(FINAL_DEF).sha256
 CELL_GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                  $(SRAM_DIR)/gds/$(ROB_MACRO).gds $(SRAM_DIR)/gds/$(COEF_MACRO).gds
 
-$(FINAL_GDS).sha256: $(FINAL_DEF) flow/gds.py
-$(FINAL_GDS): $(FINAL_GDS).sha256
+$(UNFILLED_GDS).sha256: $(FINAL_DEF) flow/gds.py
+$(UNFILLED_GDS): $(UNFILLED_GDS).sha256
 	DEF_FILE=$(FINAL_DEF) GDS_FILE=$@ GDS_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
 	CELL_GDS_FILES="$(CELL_GDS_FILES)" klayout -zz -r flow/gds.py > $(FLOW_LOGS)/gds.log 2>&1 \
 	  || { tail -5 $(FLOW_LOGS)/gds.log; exit 1; }
-
-# =============================================================================
-# Release 1.1 ECO
-# =============================================================================
-
-# The 1.0 layout that the ECO starts from is rebuilt from its scripts, and
-# must equal the released one.
-RELEASE_1_0_DEF_SHA256 = 8511b76d2f9a85d8b9d2693cce2248337c2045b5788c8e8626de75376002c969
-
-.PHONY: check-base
-check-base: $(FINAL_DEF)
-	echo "$(RELEASE_1_0_DEF_SHA256)  $(FINAL_DEF)" | sha256sum --check --quiet \
-	  || { echo "$(FINAL_DEF) differs from the layout of release 1.0"; exit 1; }
-
-# The capture pass of the ECO, then spare cells, then the delivered layout
-$(ECO_CAPTURE_DB).sha256: $(FINAL_DEF) $(CAPTURE_SDC_FILE) $(ECO_SCRIPTS)
-$(ECO_CAPTURE_DB): export ECO_MODE = capture
-$(ECO_CAPTURE_DB): $(ECO_CAPTURE_DB).sha256
-	$(call layout,flow/eco.tcl,$(FLOW_LOGS)/eco_capture.log)
-
-$(SPARES_DB).sha256: $(ECO_CAPTURE_DB) flow/spare_cells.tcl flow/spares.mk flow/supply_check.tcl
-$(SPARES_DB): $(SPARES_DB).sha256
-	$(call layout,flow/spare_cells.tcl,$(FLOW_LOGS)/spare_cells.log)
-
-$(RELEASE_DEF).sha256: $(SPARES_DB) flow/final.tcl flow/eco_procs.tcl flow/extract_corners.tcl $(TIMING_SCRIPTS)
-$(RELEASE_DEF): export FINAL_STAGE = release
-$(RELEASE_DEF): $(RELEASE_DEF).sha256
-	$(call layout,flow/final.tcl,$(FLOW_LOGS)/release.log)
-
-$(UNFILLED_GDS).sha256: $(RELEASE_DEF) flow/gds.py
-$(UNFILLED_GDS): $(UNFILLED_GDS).sha256
-	DEF_FILE=$(RELEASE_DEF) GDS_FILE=$@ GDS_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
-	CELL_GDS_FILES="$(CELL_GDS_FILES)" klayout -zz -r flow/gds.py > $(FLOW_LOGS)/release_gds.log 2>&1 \
-	  || { tail -5 $(FLOW_LOGS)/release_gds.log; exit 1; }
 
 # Active, metal and TopMetal1 fill go into the GDS alone, in the block's own
 # cell. The fill script finds the kit's layers by name in its layer map, and
 # the clock nets, which the fill keeps clear of, in the routed DEF.
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-$(RELEASE_GDS).sha256: $(UNFILLED_GDS) $(RELEASE_DEF) flow/fill.py
-$(RELEASE_GDS): $(RELEASE_GDS).sha256
-	GDS_FILE=$(UNFILLED_GDS) DEF_FILE=$(RELEASE_DEF) FILLED_GDS_FILE=$@ LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) \
+$(FINAL_GDS).sha256: $(UNFILLED_GDS) $(FINAL_DEF) flow/fill.py
+$(FINAL_GDS): $(FINAL_GDS).sha256
+	GDS_FILE=$(UNFILLED_GDS) DEF_FILE=$(FINAL_DEF) FILLED_GDS_FILE=$@ LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) \
 	  klayout -zz -r flow/fill.py > $(FLOW_LOGS)/fill.log 2>&1 || { tail -20 $(FLOW_LOGS)/fill.log; exit 1; }
 
-$(ROUTED_IMAGE).sha256: $(RELEASE_GDS) flow/routed_image.py
+$(ROUTED_IMAGE).sha256: $(FINAL_GDS) flow/routed_image.py
 $(ROUTED_IMAGE): $(ROUTED_IMAGE).sha256
-	GDS_FILE=$(RELEASE_GDS) IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
+	GDS_FILE=$(FINAL_GDS) IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
 
 # The README's picture is generated from the routed GDS and committed.
 .PHONY: readme-image
-readme-image: $(RELEASE_GDS) flow/routed_image.py
+readme-image: $(FINAL_GDS) flow/routed_image.py
 	mkdir -p doc/images
 	GDS_FILE=$< IMAGE_FILE=doc/images/difrx_routed.png IMAGE_WIDTH=640 \
 	  klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/readme_image.log 2>&1
@@ -318,14 +281,27 @@ check-utilization: $(LAYOUT_DEF)
 check-topmetal2: $(LAYOUT_GDS)
 	$(PYTHON) scripts/check_topmetal2.py $(LAYOUT_GDS)
 
-check-layout: check-base clock-report check-utilization check-topmetal2
+check-layout: clock-report check-utilization check-topmetal2 check-footprint
+
+# The footprint written from the block's LEF must equal the record that the
+# outline and pins were taken from, release 1.2's.
+FOOTPRINT_OUTPUT = $(VIEWS_DIR)/checks/footprint.txt
+
+.PHONY: check-footprint
+check-footprint: $(VIEW_LEF) scripts/footprint.py $(FOOTPRINT_RECORD)
+	mkdir -p $(dir $(FOOTPRINT_OUTPUT))
+	$(PYTHON) scripts/footprint.py --lef $(VIEW_LEF) --output $(FOOTPRINT_OUTPUT)
+	grep -v '^#' $(FOOTPRINT_RECORD) > $(FOOTPRINT_OUTPUT).expected
+	grep -v '^#' $(FOOTPRINT_OUTPUT) > $(FOOTPRINT_OUTPUT).measured
+	diff $(FOOTPRINT_OUTPUT).expected $(FOOTPRINT_OUTPUT).measured \
+	  || { echo "$(VIEW_LEF): the footprint differs from $(FOOTPRINT_RECORD)"; exit 1; }
 
 # Bad inputs that the layout checks must stop. The clock case builds the
 # trees again, without delay lines, from this build's stitched layout.
 LAYOUT_CASES = $(FLOW_BUILD)/layout-cases
 CLOCK_CASE   = $(LAYOUT_CASES)/no_delay_line
 
-layout-cases: $(STITCHED_DB) $(FINAL_DEF)
+layout-cases: $(STITCHED_DB) $(FINAL_DEF) $(VIEW_LEF)
 	rm -rf $(LAYOUT_CASES)
 	mkdir -p $(CLOCK_CASE)/results
 	cp $(STITCHED_DB) $(CLOCK_CASE)/results/
@@ -335,10 +311,10 @@ layout-cases: $(STITCHED_DB) $(FINAL_DEF)
 	  $(MAKE) --no-print-directory clock-report FLOW_BUILD=$(CLOCK_CASE) \
 	    LAYOUT_DEF=$(CLOCK_CASE)/results/final.def VIEWS_DIR=$(CLOCK_CASE)/views \
 	    -o $(CLOCK_CASE)/results/final.def)
-	sed -f tests/cases/release/move_one_cell.sed $(FINAL_DEF) > $(LAYOUT_CASES)/moved_cell.def
-	$(call expect_failure,$(LAYOUT_CASES)/base.log,differs from the layout of release 1.0, \
-	  $(MAKE) --no-print-directory check-base FINAL_DEF=$(LAYOUT_CASES)/moved_cell.def \
-	    -o $(LAYOUT_CASES)/moved_cell.def)
+	sed -f tests/cases/footprint/move_one_pin.sed $(VIEW_LEF) > $(LAYOUT_CASES)/moved_pin.lef
+	$(call expect_failure,$(LAYOUT_CASES)/footprint.log,the footprint differs, \
+	  $(MAKE) --no-print-directory check-footprint VIEW_LEF=$(LAYOUT_CASES)/moved_pin.lef \
+	    FOOTPRINT_OUTPUT=$(LAYOUT_CASES)/moved_pin_footprint.txt -o $(LAYOUT_CASES)/moved_pin.lef)
 	$(PYTHON) tests/cases/gds/topmetal2_strap.py $(LAYOUT_CASES)/topmetal2_strap.gds
 	$(call expect_failure,$(LAYOUT_CASES)/topmetal2.log,shapes on TopMetal2, \
 	  $(PYTHON) scripts/check_topmetal2.py $(LAYOUT_CASES)/topmetal2_strap.gds)
@@ -391,8 +367,9 @@ VIEW_SPEFS     = $(CORNER_SPEFS)
 VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
                    $(VIEWS_DIR)/$(mode)_$(corner).sdc))
 VIEW_SPARES    = $(VIEWS_DIR)/$(DESIGN_NAME)_spare_cells.txt
+VIEW_CHAINS    = $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.txt
 VIEW_COPIES    = $(VIEW_NETLIST) $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEW_CHIP_SDC) \
-                 $(VIEWS_DIR)/clock_slow.rpt $(VIEWS_DIR)/clock_fast.rpt $(VIEW_SPARES)
+                 $(VIEWS_DIR)/clock_slow.rpt $(VIEWS_DIR)/clock_fast.rpt $(VIEW_SPARES) $(VIEW_CHAINS)
 VIEW_CHECKS    = $(VIEWS_DIR)/checks
 
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -461,6 +438,12 @@ $(VIEW_SPARES).sha256: $(LAYOUT_DEF)
 $(VIEW_SPARES): $(VIEW_SPARES).sha256
 	mkdir -p $(VIEWS_DIR)
 	cp $(dir $(LAYOUT_DEF))spare_cells.txt $@
+
+# Scan chains with each flop's order and clock tree
+$(VIEW_CHAINS).sha256: $(LAYOUT_DEF)
+$(VIEW_CHAINS): $(VIEW_CHAINS).sha256
+	mkdir -p $(VIEWS_DIR)
+	cp $(dir $(LAYOUT_DEF))scan_chains.txt $@
 
 $(VIEW_CHIP_SDC).sha256: constraints/chip.sdc
 $(VIEW_CHIP_SDC): $(VIEW_CHIP_SDC).sha256
@@ -595,8 +578,7 @@ views-cases: $(VIEW_ARC_FILES) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_NETLIST)
 
 ci-place: check-floorplan-cases flow-cases check-floorplan early
 
-ci: ci-function eco-ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases \
-    eco-bench eco-bench-cases eco-model-check
+ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
 
 # =============================================================================
 # Sign-off
@@ -609,7 +591,7 @@ ci: ci-function eco-ci-function ci-place equiv equiv-cases model-check bench-lat
 # passes options such as --record.
 .PHONY: signoff signoff-checks signoff-run
 
-signoff: signoff-checks signoff-run eco-signoff
+signoff: signoff-checks signoff-run
 
 signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
                 four-state four-state-cases four-state-netlist \
@@ -753,14 +735,14 @@ FILL_TRIAL_delivered = FILL_FAR_UM=1.0
 FILL_TRIAL_narrow    = FILL_TRUNK_UM="3.0 2.0 1.0" FILL_LEAF_UM="1.5 0.75 0"
 FILL_TRIAL_wide      = FILL_TRUNK_UM="6.0 4.0 3.0" FILL_LEAF_UM="3.0 1.5 1.0"
 
-fill-trial-%: $(FILL_TIMING)/unfilled/$(DESIGN_NAME).ext $(UNFILLED_GDS) $(RELEASE_DEF) flow/fill.py
+fill-trial-%: $(FILL_TIMING)/unfilled/$(DESIGN_NAME).ext $(UNFILLED_GDS) $(FINAL_DEF) flow/fill.py
 	$(if $(FILL_TRIAL_$*),,$(error no fill trial named $*))
 	mkdir -p build/fill-trial-$*
-	$(FILL_TRIAL_$*) GDS_FILE=$(UNFILLED_GDS) DEF_FILE=$(RELEASE_DEF) FILLED_GDS_FILE=build/fill-trial-$*/release.gds \
+	$(FILL_TRIAL_$*) GDS_FILE=$(UNFILLED_GDS) DEF_FILE=$(FINAL_DEF) FILLED_GDS_FILE=build/fill-trial-$*/final.gds \
 	LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) klayout -zz -r flow/fill.py > build/fill-trial-$*/fill.log 2>&1 \
 	  || { tail -20 build/fill-trial-$*/fill.log; exit 1; }
 	cp -a $(FILL_TIMING)/unfilled $(FILL_TIMING)/unfilled.gds $(FILL_TIMING)/unfilled.labels build/fill-trial-$*/
-	$(MAKE) --no-print-directory fill-timing FILL_TIMING=build/fill-trial-$* LAYOUT_GDS=build/fill-trial-$*/release.gds
+	$(MAKE) --no-print-directory fill-timing FILL_TIMING=build/fill-trial-$* LAYOUT_GDS=build/fill-trial-$*/final.gds
 
 # =============================================================================
 # Reference model and protocol models
@@ -771,8 +753,17 @@ fill-trial-%: $(FILL_TIMING)/unfilled/$(DESIGN_NAME).ext $(UNFILLED_GDS) $(RELEA
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
+# The model passes its own tests and writes the vectors of tb/vectors
+# unchanged.
+MODEL_VECTORS = build/model/vectors
+
 model-check:
 	$(PYTHON) model/test_model.py
+	rm -rf $(MODEL_VECTORS)
+	mkdir -p $(dir $(MODEL_VECTORS))
+	$(PYTHON) model/gen_vectors.py --out $(MODEL_VECTORS) > $(MODEL_VECTORS).log 2>&1 \
+	  || { tail -5 $(MODEL_VECTORS).log; exit 1; }
+	diff -rq tb/vectors $(MODEL_VECTORS) || { echo "$(MODEL_VECTORS): differ from tb/vectors"; exit 1; }
 
 model:
 	bash model/murphi/run_models.sh
@@ -791,14 +782,6 @@ loop-settling-rtl: $(RTL_SOURCES) $(SIM_CELLS) tb/difrx_tb.sv
 	$(call sim_pass,difrx_tb,$(LOOP_LOGS)/settle_slow.log, \
 	  $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv +test=settle_slow +period_ns=8.333,BENCH PASS)
 	grep -h 'INFO settle_.*: \(sender\|[0-9]* pairs\|means\)' $(LOOP_LOGS)/settle_*.log
-
-# =============================================================================
-# Release 1.2
-# =============================================================================
-
-# A metal-only ECO on the layout of release 1.1, with its own sign-off
-# configuration
-include eco/eco.mk
 
 # =============================================================================
 # Housekeeping

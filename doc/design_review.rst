@@ -193,3 +193,71 @@ listed below, with the run that covers each.
      - The conflicts table of DIFRX Ports and Registers, section 3, states
        that they can't meet.
      - interface section 3
+
+3 Release 2.0 Base Work Order
+=============================
+
+The work order of the 2.0 base, which moves the change of release 1.2 into
+the RTL, builds the layout again in one flow and measures the power, was
+read against the project, the specification and the sign-off command's
+rules before it was issued. The findings and their fixes are listed below,
+with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The latency probes counted edges of the clock pins of ``u_recovery``
+       and ``u_conceal``. Behind a register clock gate of release 2.0 they
+       would count enabled edges only, so a loop latency over 6
+       ``clk_div4`` cycles would pass, and a renamed register would break
+       a locked bench.
+     - high
+     - The probes count the bench's ``clk_core`` and ``clk_div4`` at the
+       divider's output. Two RTL copies whose unit clock is held by a gate
+       fail the new probes and passed the old ones. The specification
+       (section 9.2) lists every internal name that the benches read, as
+       names that 2.0 keeps.
+     - ``make bench-cases``, in CI
+   * - P2
+     - With the 2.0 bench locked, and the locked limits changed after 1.0,
+       ``make -k signoff`` at the commits of 1.0, 1.1 and 1.2 fails the
+       lock check, though their runs recorded otherwise.
+     - medium
+     - The README's release table gives each release's commit, the layout
+       sha256 that a rebuild there reproduces and the run of its verdict,
+       and says that the lock check fails at those commits.
+     - README, release table
+   * - P3
+     - Only ``ID[7:0]`` was specified, and the four-state bench and the
+       model's self-test still expected 0xD1F0_0100, so a locked bench
+       would check a value that the specification does not give.
+     - medium
+     - DIFRX Ports and Registers, section 2.2, defines ``ID[15:8]`` as the
+       full-layer revision and the reset value 0xD1F0_0200, which the RTL,
+       the model and its self-test, the bench and the four-state bench
+       take. The bench's check fails on an RTL copy that reads 0xD1F0_0101.
+     - ``make bench-cases``, ``make model-check``, signoff-9 (four-state)
+   * - P4
+     - Landing the RTL change alone would leave ``make signoff`` checking a
+       rebuilt 1.0 layout (``make check-base``) that the new RTL can't
+       reproduce, and CI, which does not run that check, would let it land.
+     - medium
+     - The RTL change, the one flow, the retirement of eco/ and of the
+       check against 1.0, and the README land together.
+     - signoff-9, a clean clone of the landing
+   * - P5
+     - The order gave 0.035 ns of clock margin as 1.2's and 11.8 mW of clock
+       power as part of 1.2's 44.17 mW, while fill-3 measured 1.1 and
+       signoff-3 measured 1.0 before spares and fill.
+     - medium
+     - The README names both figures with the release and run that made
+       them, states that 1.2's fill margin was not measured and its
+       breakdown not recorded, and gives the 2.0 base's own figures.
+     - fill-4, power-1

@@ -611,28 +611,31 @@ height holds two facing pairs of 519.5 um each and a middle band of 772 um.
 The clock tree, hold repair and scan raise utilization to about 56% after
 routing.
 
-From release 1.1 the layout also carries spare cells for metal-only fixes
-and metal fill, both added to the routed layout of release 1.0 without
-moving any of its cells. 75 clusters of 11 spare cells each, on a 180 um
-grid over the standard-cell area, take the place of filler cells: two
-inverters, two NAND2, two NOR2, an a21oi, an a22oi, a MUX2, a buffer and a
-scan flop with reset, all inputs tied low and outputs open. That is about
-1.6% of the logic cells. The GDS is filled on Activ, Metal1 to Metal5 and
-TopMetal1 to the kit's density rules, and nothing is drawn on TopMetal2.
-The fill keeps 1.0 um from signal wires where the density allows and
-farther from the clock tree's wires, on their layer and two levels above
-and below, so that the insertion windows hold with its capacitance.
+The layout carries spare cells for metal-only fixes and metal fill. 75
+clusters of 11 spare cells each sit on a 180 um grid over the standard-cell
+area: two inverters, two NAND2, two NOR2, an a21oi, an a22oi, a MUX2, a
+buffer and a scan flop with reset, with four tie cells that hold every input
+low, outputs open. That is about 1.6% of the logic cells. The clusters are
+fixed on their grid points ahead of global placement, which places the
+logic around them, and the spare flops stay off the scan chains. The GDS is
+filled on Activ, Metal1 to Metal5 and TopMetal1 to the kit's density rules,
+and nothing is drawn on TopMetal2. The fill keeps 1.0 um from signal wires
+where the density allows and farther from the clock tree's wires, on their
+layer and two levels above and below. It adds up to 0.09 ns to the latest
+sinks of ``clk_core`` at the slow corner (run fill-3), so the ECO keeps
+each clock's latest sink that much further inside its window (section 8).
 
-Release 1.2 makes a functional change through the spare cells alone: the
-sticky status bit ``DELAY_CLAMPED`` (``STATUS[4]``), set by every clamped
-write of ``DELAY``, and the metal revision in the low byte of ``ID``
-(DIFRX Ports and Registers, section 2.2). The flag is a spare scan flop on
-a ``clk_div4`` leaf near the register port, reset with the register port
-and stitched into chain 4, and nine gates of two clusters form its next
-value and the two read-data terms. Every cell and every layer below Metal1
-stay as in 1.1. The changed nets are routed on Metal1 to Metal4, the clock
-wire on Metal1 and Metal2 so that the fill's keep-outs round it stay on
-layers that change anyway, and fill is redone on Metal1 to Metal4 only.
+Releases 1.1 and 1.2 were ECOs on the layout of release 1.0: 1.1 added the
+spare cells and fill without moving a cell, and 1.2 made the sticky status
+bit ``DELAY_CLAMPED`` and the metal revision in ``ID`` through ten spare
+cells and new wires on Metal1 to Metal4. From the 2.0 base on, that change
+is part of the RTL, and the whole layout is built again in one flow from the
+RTL with the outline and signal pins of release 1.2, read from its
+footprint record (doc/footprint/release_1p2.txt), so that the block replaces
+1.2 on the chip. A later metal fix follows the method of 1.2: a change list
+connects spare cells on the final database, only the changed nets are
+routed again, the changed layers are refilled, and the GDS is compared with
+the base layer by layer.
 
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5
 and TopMetal1 straps, with supply pins on TopMetal1 and Metal5 straps across
@@ -664,6 +667,28 @@ The binding paths at the slow corner with 5% OCV are listed below.
    sample output                               7.5 ns outside
    register port                               11.7 ns outside
    ==========================================  ================================
+
+The routed layout is timed without its fill, which is drawn in the GDS
+alone. Each clock's sinks are therefore kept 0.12 ns inside the early edge
+of the insertion window (0.1 ns of margin and 0.02 ns for the ECO's own
+estimate of new clock nets), and further inside the late edge by the delay
+that the fill adds to that clock (run fill-3). The aims of the ECO stage at
+the slow corner, without fill, are listed below.
+
+.. table::
+
+   ==========  ============  =============  ============  ===============
+   Clock       Window (ns)   Fill delay     Earliest      Latest sink
+                             (ns)           sink (ns)     (ns)
+   ==========  ============  =============  ============  ===============
+   clk_core    2.2 to 2.7    0.09           2.32          2.49
+   clk_mac     2.2 to 2.7    0.03           2.32          2.55
+   clk_div2    2.5 to 3.0    0.08           2.62          2.80
+   clk_div4    2.5 to 3.0    0.08           2.62          2.80
+   ==========  ============  =============  ============  ===============
+
+A clock whose sinks spread wider than its aims allow first gets delay
+cells ahead of its earliest sinks, and its delay line is then shortened.
 
 9 Verification
 ==============
@@ -817,9 +842,11 @@ gate between ``u_clkrst`` and the unit that it clocks.
 10 RTL Freeze
 =============
 
-The RTL is frozen from commit e23e20a, the last change to rtl/, which
-removed a reorder-buffer read in the playout's stop cycle. The freeze fixes
-the outline derived in section 7: a die of 2058.72 by 1840.86 um and a core
+The RTL was frozen at commit e23e20a, which removed a reorder-buffer read
+in the playout's stop cycle. Its one later change moves the ECO of release
+1.2 into the RTL for the 2.0 base (commit aa37807): the sticky status bit
+``DELAY_CLAMPED`` and ``ID`` 0xD1F0_0200 with its full-layer revision. The
+freeze fixes the outline derived in section 7: a die of 2058.72 by 1840.86 um and a core
 of 2028.00 by 1810.62 um, aspect ratio 1.12. The specification's limits
 hold it as a goal on the die area of at most 3,790,000 um2, which sign-off
 judges. A later RTL change needs a

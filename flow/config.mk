@@ -35,6 +35,10 @@ export LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
 # Floorplan
 # =============================================================================
 
+# The outline and the signal pins are those of the footprint record of
+# release 1.2, which the block replaces on the chip. The starting
+# utilization sized that outline at RTL freeze.
+export FOOTPRINT_RECORD = doc/footprint/release_1p2.txt
 export PLACE_SITE       = CoreSite
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_MAX  = 1.3
@@ -85,17 +89,20 @@ export TIE_SEPARATION   = 5
 # Mean insertion delays at the slow corner that the delay lines aim at, on
 # placement estimates. These read 0.12 to 0.28 ns above the extracted
 # routes, so the aims lie that much above the latencies wanted after
-# routing, about 2.5 ns. The divided clocks arrive later than clk_core by
-# the offset, which keeps the coefficient SRAM's clock pin, served 0.22 ns
-# ahead of its registers, above 2.5 ns.
+# routing. The metal fill adds up to 0.09 ns to clk_core's late sinks
+# (run fill-3), so clk_core and clk_mac aim about 2.43 ns after routing,
+# 0.08 and 0.05 ns earlier than in release 1.1. The divided clocks arrive
+# later than clk_core by the offset and stay where they were, which keeps
+# the coefficient SRAM's clock pin, served 0.22 ns ahead of its registers,
+# above 2.6 ns.
 export CTS_CLUSTER_SIZE      = 8
 export CTS_MAX_SKEW          = 0.30
 export CLOCK_ROOT_DEPTH      = 20
 export CLOCK_PORT_BUFFER     = sg13g2_buf_4
 export SCAN_CLOCK_BUFFER     = sg13g2_buf_8
-export CLOCK_CORE_LATENCY    = 2.75
-export CLOCK_MAC_LATENCY     = 2.66
-export CLOCK_DIVIDED_OFFSET  = 0.33
+export CLOCK_CORE_LATENCY    = 2.67
+export CLOCK_MAC_LATENCY     = 2.61
+export CLOCK_DIVIDED_OFFSET  = 0.39
 
 # Delay cells for the lines, longest first, each with its delay in ns
 export CLOCK_DELAY_CELLS     = sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.45 \
@@ -131,8 +138,11 @@ export EXTRACTION_RULES_FILE = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # Insertion windows of the specification, slow corner, from each clock's
 # port (the divided clocks from clk_core's). The ECO keeps every sink
 # CLOCK_WINDOW_MARGIN inside them: 0.1 ns, and 0.02 ns for the difference
-# between its own estimate of new clock nets and their extraction.
+# between its own estimate of new clock nets and their extraction. The fill
+# comes later and only adds delay, so the late edge of each clock is kept
+# further inside by what the fill added to it in run fill-3.
 export CLOCK_WINDOWS          = clk_core 2.2 2.7 clk_mac 2.2 2.7 clk_div2 2.5 3.0 clk_div4 2.5 3.0
 export CLOCK_WINDOW_MARGIN    = 0.12
+export CLOCK_FILL_DELAY       = clk_core 0.09 clk_mac 0.03 clk_div2 0.08 clk_div4 0.08
 export ECO_SETUP_SLACK_MARGIN = 0.05
 export ECO_HOLD_SLACK_MARGIN  = 0.03

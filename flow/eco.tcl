@@ -4,14 +4,14 @@
 
 # The functional pass repairs setup, hold, electrical misses and the clock
 # windows. The shift pass that follows repairs hold in scan shift, since
-# clock changes of the first reach the chains too. The capture pass starts
-# from the final database of release 1.0 and repairs the capture cycle of a
-# scan pattern, in which the functional trees exchange data on one clock.
+# clock changes of the first reach the chains too. The capture pass then
+# repairs the capture cycle of a scan pattern, in which the functional trees
+# exchange data on one clock.
 set mode $::env(ECO_MODE)
 set modes {
-  func    {input route.odb    output eco_func.odb    sdc SDC_FILE         windows 1}
-  shift   {input eco_func.odb output eco.odb         sdc SHIFT_SDC_FILE   windows 0}
-  capture {input final.odb    output eco_capture.odb sdc CAPTURE_SDC_FILE windows 0}
+  func    {input route.odb     output eco_func.odb    sdc SDC_FILE         windows 1}
+  shift   {input eco_func.odb  output eco_shift.odb   sdc SHIFT_SDC_FILE   windows 0}
+  capture {input eco_shift.odb output eco_capture.odb sdc CAPTURE_SDC_FILE windows 0}
 }
 set pass [dict get $modes $mode]
 

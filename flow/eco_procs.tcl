@@ -77,6 +77,13 @@ proc clock_windows {} {
   return $windows
 }
 
+# Latest arrival aimed at: the margin inside the window, less what the fill
+# will add
+proc late_aim {clock window} {
+  set fill_delay [dict get $::env(CLOCK_FILL_DELAY) $clock]
+  expr {[dict get $window high] - $::env(CLOCK_WINDOW_MARGIN) - $fill_delay}
+}
+
 # Sinks that lie less than the margin inside their window
 proc window_misses {windows} {
   set margin $::env(CLOCK_WINDOW_MARGIN)
@@ -84,7 +91,7 @@ proc window_misses {windows} {
   dict for {clock window} $windows {
     foreach item [dict get $window arrivals] {
       lassign $item arrival pin
-      if {$arrival < [dict get $window low] + $margin || $arrival > [dict get $window high] - $margin} {
+      if {$arrival < [dict get $window low] + $margin || $arrival > [late_aim $clock $window]} {
         lappend misses [list $clock $pin $arrival]
       }
     }
@@ -98,7 +105,7 @@ proc window_excess {windows} {
   set excess 0.0
   dict for {clock window} $windows {
     set excess [expr {$excess + max(0.0, [dict get $window low] + $margin - [dict get $window min])
-                              + max(0.0, [dict get $window max] - [dict get $window high] + $margin)}]
+                              + max(0.0, [dict get $window max] - [late_aim $clock $window])}]
   }
   return $excess
 }
@@ -132,17 +139,20 @@ proc window_delay_cell {gap} {
   return ""
 }
 
-# Early sinks get a delay cell ahead of their pins, one leaf net at a time,
-# aimed a little inside the window. A clock whose latest sinks are late is
-# then moved earlier as a whole, by resizing a cell of its delay line, where
-# its earliest sinks have room for that. Every change is kept only if it
-# brings the sinks closer to the aims.
-proc repair_clock_windows {windows} {
-  set margin $::env(CLOCK_WINDOW_MARGIN)
-  set changes {}
+# Earliest arrival aimed at: the margin inside the window, or later where
+# the clock's spread would not fit between its aims otherwise, so that the
+# line can then move the whole clock earlier
+proc early_aim {clock window} {
+  set low_aim [expr {[dict get $window low] + $::env(CLOCK_WINDOW_MARGIN)}]
+  expr {max($low_aim, [dict get $window max] - ([late_aim $clock $window] - $low_aim))}
+}
 
+# Early sinks get a delay cell ahead of their pins, one leaf net at a time,
+# aimed a little past the early aim.
+proc pad_early_sinks {windows} {
+  set changes {}
   dict for {clock window} $windows {
-    set aim [expr {[dict get $window low] + $margin}]
+    set aim [early_aim $clock $window]
     set groups {}
     foreach item [dict get $window arrivals] {
       lassign $item arrival name
@@ -157,18 +167,49 @@ proc repair_clock_windows {windows} {
       set pins [lmap item $items {lindex $item 1}]
       set inserted [insert_buffer -buffer_cell $cell -load_pins $pins \
                       -buffer_name ${clock}_window -net_name ${clock}_window]
+
+      # A cell that drives several pins adds more than its line delay. One
+      # that would push the pins past the late aim, or past the clock's
+      # latest sink where that is later, comes out again.
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      if {$latest > max([late_aim $clock $window], [dict get $window max])} {
+        set name [get_name $inserted]
+        if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+          error "no single cell named '$name' to take out"
+        }
+        remove_buffers $name
+        lappend changes [format "%s: %s ahead of %d sinks on %s not kept, they would arrive at %.3f ns" \
+          $clock $cell [llength $pins] $net $latest]
+        continue
+      }
       set_dont_touch $inserted
-      lappend changes [format "%s: %s ahead of %d sinks on %s, earliest %.3f ns" \
-        $clock $cell [llength $pins] $net $earliest]
+      lappend changes [format "%s: %s ahead of %d sinks on %s, earliest %.3f ns, aim %.3f ns" \
+        $clock $cell [llength $pins] $net $earliest $aim]
     }
   }
+  return $changes
+}
+
+# Early sinks are padded first. A clock whose latest sinks are late is then
+# moved earlier as a whole, by resizing a cell of its delay line, where its
+# earliest sinks have room for that, and sinks left early by the move are
+# padded again. Every line change is kept only if it brings the sinks
+# closer to the aims.
+proc repair_clock_windows {windows} {
+  set margin $::env(CLOCK_WINDOW_MARGIN)
+  set changes [pad_early_sinks $windows]
 
   set windows [clock_windows]
   set masters [lmap {cell delay} $::env(CLOCK_DELAY_CELLS) {set cell}]
   lappend masters sg13g2_buf_4 sg13g2_buf_8
   dict for {clock window} $windows {
-    if {[dict get $window max] <= [dict get $window high] - $margin} continue
-    set best [window_excess $windows]
+    if {[dict get $window max] <= [late_aim $clock $window]} continue
+    # Of the changes that bring the sinks closest to the aims, the one that
+    # moves the clock least is kept, to leave the latency difference to the
+    # other clocks as it was.
+    set start [window_excess $windows]
+    set best $start
+    set best_shift Inf
     set choice {}
     foreach inst [get_cells -quiet ${clock}_delay*] {
       unset_dont_touch $inst
@@ -176,9 +217,13 @@ proc repair_clock_windows {windows} {
       foreach master $masters {
         if {$master eq $original} continue
         replace_cell $inst $master
-        set excess [window_excess [clock_windows]]
-        if {$excess < $best - 0.001} {
+        set trial [clock_windows]
+        set excess [window_excess $trial]
+        set shift [expr {abs([dict get $trial $clock mean] - [dict get $window mean])}]
+        if {$excess < $start - 0.001 &&
+            ($excess < $best - 0.001 || ($excess <= $best + 0.001 && $shift < $best_shift))} {
           set best $excess
+          set best_shift $shift
           set choice [list $inst $original $master]
         }
         replace_cell $inst $original
@@ -198,6 +243,7 @@ proc repair_clock_windows {windows} {
         $clock [dict get $window max]]
     }
   }
+  lappend changes {*}[pad_early_sinks [clock_windows]]
   return $changes
 }
 

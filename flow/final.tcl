@@ -2,16 +2,10 @@
 # final.tcl  Routed checks, final database, parasitics and timing
 # -----------------------------------------------------------------------------
 
-# The final stage of release 1.0 reads the ECO's database. The release
-# stage reads the database with spare cells and writes the delivered layout.
-set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "final"}]
-set inputs {
-  final   eco.odb
-  release spares.odb
-}
+set stage final
 
 source flow/load_corners.tcl
-read_db $::env(FLOW_RESULTS)/[dict get $inputs $stage]
+read_db $::env(FLOW_RESULTS)/eco_capture.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

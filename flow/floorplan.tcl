@@ -37,12 +37,18 @@ proc master_size {name} {
 lassign [master_size $::env(ROB_MACRO)]  rob_width  rob_height
 lassign [master_size $::env(COEF_MACRO)] coef_width coef_height
 
-# The core is square unless the south gap must be widened to hold the
-# coefficient macro and the register port's pins beside it.
-set core_area  [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set least_width [expr {2 * $rob_width + $coef_width + 2 * $::env(IO_SOUTH_ROOM)}]
-set core_width  [expr {max(sqrt($core_area), $least_width)}]
-set core_height [expr {$core_area / $core_width}]
+# The outline is frozen and is read from the footprint record. The core
+# keeps the margin on every side, rounded to whole sites and rows.
+set record [open $::env(FOOTPRINT_RECORD)]
+while {[gets $record line] >= 0} {
+  if {[lindex $line 0] eq "outline"} {
+    lassign $line - die_x1 die_y1
+  }
+}
+close $record
+if {![info exists die_x1]} {
+  error "no outline in $::env(FOOTPRINT_RECORD)"
+}
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -50,19 +56,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_x0 [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set core_y0 [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set core_x1 [expr {$die_x1 - $core_x0}]
+set core_y1 [expr {$die_y1 - $core_y0}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 if {$aspect > $::env(CORE_ASPECT_MAX)} {
   error "core aspect ratio [format %.2f $aspect] exceeds $::env(CORE_ASPECT_MAX)"
 }
-
-set core_x0 [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set core_y0 [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $core_x0}]
-set die_y1  [expr {$core_y1 + $core_y0}]
+set least_width [expr {2 * $rob_width + $coef_width + 2 * $::env(IO_SOUTH_ROOM)}]
+if {$core_width < $least_width} {
+  error "core width $core_width um leaves no room for the south pins beside the coefficient macro"
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -74,7 +81,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set size_report [open $reports/core_size.rpt w]
 puts $size_report [format "%-22s %12.1f um2" "cell area"      $cell_area]
 puts $size_report [format "%-22s %12.1f um2" "macro area"     $macro_area]
-puts $size_report [format "%-22s %12d %%"    "utilization"    $::env(CORE_UTILIZATION)]
+puts $size_report [format "%-22s %12.1f %%"  "utilization"    \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $size_report [format "%-22s %12.1f um2" "core area"      [expr {$core_width * $core_height}]]
 puts $size_report [format "%-22s %12.2f um"  "core width"     $core_width]
 puts $size_report [format "%-22s %12.2f um"  "core height"    $core_height]
@@ -106,7 +114,6 @@ repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */sg13g2_tieh
 # =============================================================================
 
 source flow/pins.tcl
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 # =============================================================================
 # Scan flops and power grid

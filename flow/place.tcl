@@ -30,13 +30,10 @@ foreach port {test_mode scan_en} {
 }
 
 # =============================================================================
-# Pins
+# Spare cells
 # =============================================================================
 
-# The pins are placed again once the cells have a first position.
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-source flow/pins.tcl
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+source flow/spare_cells.tcl
 
 # =============================================================================
 # Global placement
@@ -67,9 +64,23 @@ report_slack_by_group placed
 report_design_area
 
 # Gaps in the constraints stop the flow here, ahead of the sign-off check.
+# The spare flops' clocks are tied low, so their clock pins alone may be
+# listed as unclocked.
 set gaps $::env(FLOW_REPORTS)/check_setup_placed.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $gaps
-if {[file size $gaps] > 0} {
+set spare_flops [llength [get_cells -quiet spare_*_sdfrbp_*]]
+set report [open $gaps]
+set other {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^\s*spare_[0-9]+_sdfrbp_[0-9]+/CLK$} $line]} continue
+  if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $line -> count]
+      && $count == $spare_flops} continue
+  if {[string trim $line] ne ""} {
+    lappend other $line
+  }
+}
+close $report
+if {[llength $other]} {
   error "constraints leave gaps, see $gaps"
 }
 

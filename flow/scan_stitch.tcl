@@ -67,12 +67,20 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# Spare flops have their clock tied low and stay off the chains.
 set flops {}
 set untraced {}
+set spare_flops 0
+lassign $::env(SPARE_TIE_CELL) tie_master tie_pin
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL"} continue
   set clock_net [[$inst findITerm CLK] getNet]
+  set clock_driver [net_driver $clock_net]
+  if {$clock_driver ne "NULL" && [[[$clock_driver getInst] getMaster] getName] eq $tie_master} {
+    incr spare_flops
+    continue
+  }
   set tree [tree_of $clock_net $tree_roots]
   if {$tree eq ""} {
     lappend untraced [$inst getName]
@@ -175,17 +183,25 @@ dict for {tree members} $flops {
   }
 }
 
-# Chains go to the scan ports from west to east, by where they start. The
-# functional constraints time each scan port against its chain's tree, so
-# the order of trees must stay as SCAN_CHAIN_TREES gives it.
+# The functional constraints time each scan port against the tree that
+# SCAN_CHAIN_TREES gives it. A tree's chains go to its ports from west to
+# east, by where they start.
 set chains [lsort -real -index 1 $chains]
-set trees_found {}
-foreach chain $chains {
-  lappend trees_found [lindex $chain 0]
+set port_chains {}
+set index 0
+foreach tree $::env(SCAN_CHAIN_TREES) {
+  set position [lsearch -exact -index 0 $chains $tree]
+  if {$position < 0} {
+    error "scan port $index is for the $tree tree, which has no chain left"
+  }
+  lappend port_chains [lindex $chains $position]
+  set chains [lreplace $chains $position $position]
+  incr index
 }
-if {$trees_found ne $::env(SCAN_CHAIN_TREES)} {
-  error "chain trees from west to east are $trees_found, the constraints expect $::env(SCAN_CHAIN_TREES)"
+if {[llength $chains]} {
+  error "[llength $chains] chains have no scan port of their tree in SCAN_CHAIN_TREES"
 }
+set chains $port_chains
 
 # =============================================================================
 # Stitching
@@ -334,6 +350,7 @@ proc enable_tree {net depth} {
 }
 lassign [enable_tree [$block findNet scan_en] 0] buffers depth widest
 puts $scan_report "scan_en tree: $buffers cells, $depth levels, fanout at most $widest"
+puts $scan_report "spare flops left off the chains: $spare_flops"
 close $scan_report
 
 source flow/timing_report.tcl

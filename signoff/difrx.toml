@@ -12,19 +12,8 @@ layout = "build/flow/results"
 
 [files]
 synth = "build/flow/synth/difrx.v"
-def   = "$layout/release.def"
-gds   = "$layout/release.gds"
-
-# =============================================================================
-# Release 1.1 ECO
-# =============================================================================
-
-# Release 1.1 adds a capture repair pass, spare cells and fill to the final
-# layout of release 1.0, which the flow rebuilds from the same scripts.
-[frozen]
-start  = "$layout/final.def"
-keep   = ["placement", "pins", "outline"]
-reason = "release 1.1 is an ECO on the released layout: spare cells and their ties take the place of filler cells only, and no cell of release 1.0 moves or goes"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 [decks]
 density = true
