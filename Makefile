@@ -47,6 +47,7 @@ ROUTED_IMAGE   = $(FLOW_RESULTS)/final.png
 # The hand-off views hold the parasitics of each corner as sign-off extracts
 # them, and the layout checks of the final layout read them too.
 VIEWS_DIR      ?= build/views
+VIEW_LEF        = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 CORNER_SPEFS    = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
                     $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 SLOW_SPEF       = $(VIEWS_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef
@@ -359,7 +360,6 @@ flow-cases: $(SYNTH_NETLIST)
 
 VIEW_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES     = func shift capture
-VIEW_LEF       = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEW_NETLIST   = $(VIEWS_DIR)/$(DESIGN_NAME).v
 VIEW_CHIP_SDC  = $(VIEWS_DIR)/$(DESIGN_NAME)_chip.sdc
 VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
