@@ -40,3 +40,5 @@ eco-3,eco,0.422,0.000,0.094,0,0,2084504,"release 1.2 metal-only change on the 1.
 bench-3,bench,,,,,,,"release 1.2 bench (688244f): flag and ID checks fail on the released RTL, seven bad copies each stopped; standard draw 29/30 and 18/20; second draw 23/30 before and 28/30 after eco/tb_probe.patch; coverage 98.7% lines, 97.9% branches"
 signoff-8,signoff,0.422,0.000,0.094,0,1,2084504,"whole run from a clean clone of 490c551, 93 min 45 s: difrx (1.1) and difrx_eco (1.2) each SIGNOFF OPEN, 29 passed, drc open on TM2.c alone; 1.2 frozen against the 1.1 DEF: 0 cells added, removed, moved or resized, 31 nets rerouted, Via4 and up unchanged; masks changed Metal1-Metal4 and Via1-Via3; new clk_div4 sink 2.827 ns; every own check passed; difrx_eco figures recorded"
 release-5,release,0.422,0.000,0.094,0,1,2084504,"signoff --release of difrx_eco on 490c551 with the signoff-8 layout: SIGNOFF FAIL on the open TM2.c item alone, 30 passed, lock, frozen and record (18 figures) passed; release 1.2 handed off from 490c551 without sign-off"
+flow-1,final,0.413,0.000,0.073,0,0,2076613,"2.0 base in one flow from the RTL (da7fe3a): outline and pins from the 1.2 footprint record, 75 spare clusters fixed ahead of placement, scan ports by tree, late clock aims less the fill's delay, early sinks padded where a clock's spread does not fit; final DEF b669edef; clk_core to clk_div2 latency difference 0.437 ns"
+signoff-9,signoff,0.413,0.000,0.069,0,1,2076613,"whole run from a clean clone of 963ca88, 46 min 20 s: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; final DEF b669edef as in flow-1; own checks passed but check-footprint and layout-cases, which failed on a make ordering fault and passed in the same clone at b5ccc35; power 43.72 mW"

@@ -2,32 +2,16 @@ name,figure,value
 difrx,bench_output_msps,15.0006
 difrx,bench_steady_from_ns,116387
 difrx,bench_steady_to_ns,869290
-difrx,cell_area_um2,829814
+difrx,cell_area_um2,822063
 difrx,core_area_um2,3.67194e+06
 difrx,die_area_um2,3.78982e+06
-difrx,excepted_endpoints,16406
+difrx,excepted_endpoints,16410
 difrx,exceptions,16
-difrx,hold_slack_ns,0.094283
+difrx,hold_slack_ns,0.069385
 difrx,max_delays_ns,48
 difrx,period_ns,8.333
-difrx,power_mw,44.169
-difrx,setup_slack_ns,0.422455
-difrx,synth_cells,44672
-difrx,timed_endpoints,48280
-difrx,wire_length_um,2.59976e+06
-difrx_eco,bench_output_msps,15.0006
-difrx_eco,bench_steady_from_ns,116387
-difrx_eco,bench_steady_to_ns,869290
-difrx_eco,cell_area_um2,829814
-difrx_eco,core_area_um2,3.67194e+06
-difrx_eco,die_area_um2,3.78982e+06
-difrx_eco,excepted_endpoints,16410
-difrx_eco,exceptions,16
-difrx_eco,hold_slack_ns,0.094283
-difrx_eco,max_delays_ns,48
-difrx_eco,period_ns,8.333
-difrx_eco,power_mw,44.1726
-difrx_eco,setup_slack_ns,0.422455
-difrx_eco,synth_cells,44498
-difrx_eco,timed_endpoints,48289
-difrx_eco,wire_length_um,2.60143e+06
+difrx,power_mw,43.7194
+difrx,setup_slack_ns,0.412956
+difrx,synth_cells,44622
+difrx,timed_endpoints,48289
+difrx,wire_length_um,2.57339e+06
