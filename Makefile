@@ -77,6 +77,7 @@ FLOW_SETTINGS := $(filter $(.VARIABLES),$(file <flow/config.mk))
 
 include tools/equiv.mk
 include tools/sim.mk
+include flow/power.mk
 
 # =============================================================================
 # Synthesis
