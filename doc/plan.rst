@@ -853,3 +853,161 @@ judges. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message, and CI runs the coverage check from the freeze on.
 
+
+11 Power of Release 2.0
+=======================
+
+Release 2.0 keeps the function, footprint and targets of the 2.0 base and
+draws less power on the same workload, the sign-off command's workload run
+at the typical corner. Its aim is at least 10% below release 1.2, which drew
+44.17 mW (run signoff-8), so at most 39.7 mW. The 2.0 base draws 43.72 mW
+(run signoff-9). The release job sets its own target from this plan.
+
+11.1 Where the power goes
+-------------------------
+
+The breakdown of the 2.0 base (run record power-1) is summarized below. The
+clock takes most of it: the flops' clock pins and the tree's buffers
+together draw 34.6 mW, 79% of the total, while the flops' data, the logic
+and the SRAMs draw the rest.
+
+.. table::
+
+   ==========================================  ==========  ==================
+   Part                                        Power (mW)  Share of the total
+   ==========================================  ==========  ==================
+   flops' clock pins                           23.13       53%
+   clock tree buffers, leaf level              7.54        17%
+   clock tree buffers, above the leaves        3.90        9%
+   flops' data and output                      2.20        5%
+   logic                                       4.27        10%
+   repair and port buffers                     1.33        3%
+   SRAMs (coefficient SRAM 1.26)               1.33        3%
+   divider gates, root multiplexers, spare     0.02        0%
+   and tie cells
+   total                                       43.72       100%
+   ==========================================  ==========  ==================
+
+A ``clk_core`` flop draws 4.39 uW at its clock pin, a ``clk_mac`` flop
+4.71 uW, a ``clk_div2`` flop 2.08 uW and a ``clk_div4`` flop 1.26 uW. On
+the workload, 2,712 of the 4,204 ``clk_core`` flops of the RTL take a new
+value on fewer than 1% of the clock's edges, and 3,626 of all 5,989 flops
+do. The playout's sixteen 64-bit slot times load once a packet, 0.003% of
+the edges, and still draw 5.9 mW at their clock pins and leaf buffers. The
+eight reorder-buffer SRAMs draw 8 uW each, since they are enabled on 1.4%
+of their edges, and the coefficient SRAM is enabled on 90% of its edges.
+
+11.2 Candidate changes
+----------------------
+
+The changes considered are listed below with the measured figure that each
+acts on and its estimated saving. A register clock gate
+(``sg13g2_slgcp_1``, 30.8 um2) on a bank of flops stops their clock pins,
+and the leaf buffers behind it, on every edge whose enable is low. Its own
+power is about 8 uW at 120 MHz, as the divider gates draw. The savings come
+from ``make power-plan``, which applies these figures to the load of each
+register on the workload (run record power-1). The low figure counts the
+flops' clock pins less the gate's own power, the high figure adds the leaf
+buffers.
+
+.. table::
+
+   ====  ====================================  ========================  =========  ===========
+   No.   Change                                Acts on (measured)        Saving     Cost
+                                                                         (mW)
+   ====  ====================================  ========================  =========  ===========
+   1     gates on the load enables of the      2,082 flops, loads on     8.7 to     54 gates,
+         playout's slot times, packet and      0.003 to 0.2% of edges    11.6       1,660 um2
+         pair pipelines, last-packet
+         registers and counters
+   2     gates on the sample FIFO's sixteen    528 flops, loads on       2.2 to     16 gates
+         entries                               0.7%                      2.9
+   3     gates on the reorder buffer's         580 flops; capture and    2.4 to     21 gates, a
+         capture, pair and read-data           pair load every edge,     3.2        valid flop
+         registers (a new enable from the      change on 1.4 to 2.9%                per stage
+         read pipeline's valid) and on its
+         write registers
+   4     gates on the predictor's history,     657 flops, loads on 11    2.1 to     25 gates
+         sample, weight, error and update      to 45%                    2.9
+         registers
+   5     gates on the ingress timestamps,      337 flops on clk_mac,     1.4 to     12 gates
+         stream ID copy and word registers     loads on 0.001 to 11%     2.0
+   6     gates on the resampler's history,     658 flops on the          0.9 to     26 gates
+         phase, filter and output registers,   divided clocks            1.2
+         the register port and the loop
+   7     clock or enable control of the        eight ROB SRAMs at        under      none
+         SRAMs                                 8 uW, coefficient SRAM    0.15       planned
+                                               enabled on 90%
+   8     smaller drives where slack allows     data cells above the      under      none
+                                               smallest drive: 0.28 mW   0.1        planned
+                                               in all
+   9     smaller trunk buffers of the clock    77 ``sg13g2_buf_16`` at   about      none
+         trees                                 2.35 mW                   0.5        planned
+   ====  ====================================  ========================  =========  ===========
+
+Changes 1 to 6 are planned: 154 gates on 4,842 flops, 17.7 to 23.7 mW by
+the estimate, for 4,740 um2 of gates. Every gate takes its enable from the
+register's own load condition, or for change 3 from the valid bit of the
+read pipeline, so no register loads on another cycle. Synthesis then drops
+the hold multiplexer in front of each gated flop whose enable moves into
+the gate, which saves area and some logic power that the estimate does not
+count. Changes 7 to 9 act on less than 1 mW together and each puts a
+target at risk, so they are not planned.
+
+The estimate counts a gated flop's clock pin as idle on every edge whose
+enable is low. It leaves out the enable logic's own switching, longer clock
+wires to the gates, repair of the new enable paths, and delay cells that
+the tree may need to balance gated against free branches. With a quarter of
+the low figure set aside for these, the plan expects at least 13 mW less,
+so release 2.0 at about 30 mW or less, against the aim of 39.7 mW, which
+change 1 alone would meet. What is left is limited by the clock trunk above
+the gates (3.9 mW), the flops that change on most edges (the predictor's
+products and stage counter, the resampler's multiply-accumulate and the
+divider counter), banks under 8 bits, the logic and repair buffers
+(5.6 mW) and the coefficient SRAM (1.26 mW), which the resampler reads on
+every cycle while it runs.
+
+11.3 Risks to the targets
+-------------------------
+
+Each planned gate puts the targets below at risk, and release 2.0 must
+show each one met.
+
+.. table::
+
+   ==========================  ==================================================
+   Target                      Risk and what the release must do
+   ==========================  ==================================================
+   enable timing, slow         The gate latches its enable before the edge it
+   corner                      passes and sits ahead of its flops in the tree,
+                               so the enable path has less than a period. Most
+                               enables are stage bits of a pipeline, a few
+                               (slot number decode, FIFO write pointer) are
+                               deeper. Functional setup slack is 0.413 ns now,
+                               and the enable paths must be met with the same
+                               margin in every mode.
+   insertion windows and       A gate adds about 0.2 ns ahead of its flops. The
+   skew of gated sinks         trees must be built with the gates in place and
+                               gated branches balanced against free ones, inside
+                               the aims of section 8, with the fill's delay.
+   hold between gated and      Gated sinks may arrive later than the free sinks
+   free sinks, func and        that launch into them. Hold is repaired at both
+   capture                     corners in func and capture, where the worst hold
+                               between two trees is 0.098 ns now.
+   scan                        Each gate's test enable is driven by
+                               ``scan_en``, so that every flop shifts in
+                               scan shift, and the gated flops stay on their
+                               chains, so full scan is kept. The stitching
+                               traces each flop's tree through buffers only,
+                               and must learn to pass a clock gate. The
+                               ``scan_en`` tree gains 154 loads.
+   core-to-divided latency,    The widest pair, 0.437 ns of 0.5, runs from a
+   0.5 ns                      sample FIFO entry to the resampler's history, both
+                               gated by changes 2 and 6. The latency difference
+                               must be measured again with the gates and held
+                               under 0.5 ns.
+   predictor latency of 8      The gates use the existing load conditions, so no
+   ``clk_core`` cycles and     cycle is added. The testbench's probes count the
+   loop latency of 6           free-running clocks (section 9.2) and would fail
+   ``clk_div4`` cycles         a gated unit that answers late.
+   ==========================  ==================================================
