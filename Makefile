@@ -597,7 +597,7 @@ signoff: signoff-checks signoff-run
 signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
                 four-state four-state-cases four-state-netlist \
                 reset-sweeps late-saturation random-start bench-latency bench-cases \
-                loop-settling loop-settling-rtl capture-report
+                loop-settling loop-settling-rtl capture-report metal-eco-cases
 
 signoff-run: $(LAYOUT_GDS) views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
@@ -795,4 +795,12 @@ layout-script:
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(LAYOUT_CASES)
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(LAYOUT_CASES) \
+	  $(METAL_ECO_BUILD) $(METAL_ECO_BUILD)-cases
+
+# =============================================================================
+# Metal-only fixes
+# =============================================================================
+
+# A change list applied to the final layout with the spare cells alone
+include flow/metal_eco.mk

@@ -632,10 +632,17 @@ cells and new wires on Metal1 to Metal4. From the 2.0 base on, that change
 is part of the RTL, and the whole layout is built again in one flow from the
 RTL with the outline and signal pins of release 1.2, read from its
 footprint record (doc/footprint/release_1p2.txt), so that the block replaces
-1.2 on the chip. A later metal fix follows the method of 1.2: a change list
-connects spare cells on the final database, only the changed nets are
-routed again, the changed layers are refilled, and the GDS is compared with
-the base layer by layer.
+1.2 on the chip. A later metal fix follows the method of 1.2 (``make metal-eco-layout
+metal-eco-equiv metal-eco-gds metal-eco-compare``). A change list names the
+spare cells taken and the pins that move to other nets. The changed nets
+are routed again around every other wire, clock nets on Metal1 and Metal2
+and the rest on Metal2 to Metal4, and fill is redone on Metal1 to Metal4. No
+cell is added, removed, moved or resized, the pins and outline stay, and a
+layer-by-layer comparison with the base GDS must show every layer other
+than Metal1 to Metal4 and Via1 to Via3 unchanged. The changed layout must
+stay equivalent to its RTL and inside the insertion windows of section 8.
+``make metal-eco-cases`` runs the method on a test change that hangs a
+spare flop and a spare gate on existing nets with their outputs open.
 
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails and Metal5
 and TopMetal1 straps, with supply pins on TopMetal1 and Metal5 straps across

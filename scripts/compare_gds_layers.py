@@ -11,10 +11,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Routing layers, which a metal-only ECO may change. Every other layer, and
-# any layer that the kit does not name, must stay as it is.
-METAL_STACK = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2",
-               "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"}
+# Routing layers from the bottom up, which a metal-only change may alter.
+# Every other layer, and any layer that the kit does not name, must stay as
+# it is.
+METAL_STACK = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+               "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 
 class Unusable(Exception):
@@ -167,9 +168,13 @@ def compare_cell(old, new, cell_name, layers):
     return len(removed), len(added)
 
 
-def frozen_layers(layers, names, kit):
-    bases = {name.split(".")[0] for name in kit.values()}
-    frozen = {key for key, layer in layers.items() if layer.name.split(".")[0] not in METAL_STACK}
+def mask(name):
+    return name.split(".")[0]
+
+
+def frozen_layers(layers, names, allowed, kit):
+    bases = {mask(name) for name in kit.values()}
+    frozen = {key for key, layer in layers.items() if mask(layer.name) not in METAL_STACK}
     for name in names:
         number = re.fullmatch(r"(\d+)/(\d+)", name)
         if number:
@@ -177,9 +182,18 @@ def frozen_layers(layers, names, kit):
         elif name in kit.values():
             frozen |= {key for key, kit_name in kit.items() if kit_name == name}
         elif name in bases:
-            frozen |= {key for key, kit_name in kit.items() if kit_name.split(".")[0] == name}
+            frozen |= {key for key, kit_name in kit.items() if mask(kit_name) == name}
         else:
             raise Unusable("the kit names no layer " + name)
+
+    # Only the allowed masks may change, with every data type of each.
+    if allowed is not None:
+        for name in allowed:
+            if name not in bases:
+                raise Unusable("the kit names no mask " + name)
+            if name not in METAL_STACK:
+                raise Unusable("%s is no metal or via mask, a metal-only change can't alter it" % name)
+        frozen |= {key for key, layer in layers.items() if mask(layer.name) not in allowed}
     return frozen
 
 
@@ -189,6 +203,7 @@ def main():
     parser.add_argument("new_gds")
     parser.add_argument("--layer-properties", required=True)
     parser.add_argument("--frozen", nargs="*", default=[])
+    parser.add_argument("--allowed", nargs="+", help="masks that may differ, every other layer is frozen")
     parser.add_argument("--changed-layers")
     args = parser.parse_args()
 
@@ -204,7 +219,7 @@ def main():
             raise Unusable("the database units differ, %g in %s and %g in %s"
                            % (old.layout.dbu, old.path, new.layout.dbu, new.path))
         layers = {key: Layer(key, kit.get(key, "-")) for key in sorted(old.layers.keys() | new.layers.keys())}
-        frozen = frozen_layers(layers, args.frozen, kit)
+        frozen = frozen_layers(layers, args.frozen, args.allowed, kit)
     except Unusable as error:
         print("compare: can't compare, " + str(error))
         return 2
@@ -240,6 +255,9 @@ def main():
         with open(args.changed_layers, "w") as listing:
             listing.writelines("%s %d/%d\n" % (layer.name, *layer.key) for layer in changed)
     print("compare: layers that differ: %s" % (" ".join(layer.name for layer in changed) or "none"))
+    masks = sorted({mask(layer.name) if layer.name != "-" else "%d/%d" % layer.key for layer in changed},
+                   key=lambda name: (METAL_STACK.index(name) if name in METAL_STACK else len(METAL_STACK), name))
+    print("compare: masks that differ: %s" % (" ".join(masks) or "none"))
     broken = [layer for layer in changed if layer.key in frozen]
     for layer in broken:
         print("compare: FAIL, frozen layer %s %d/%d differs" % (layer.name, *layer.key))

@@ -37,6 +37,20 @@ elif change == "wire-on-kept-fill":
     wire = db.DBox(fill.left - 1.0, fill.center().y - 0.1, fill.right + 1.0, fill.center().y + 0.1)
     top.shapes(layout.layer(METAL5, 0)).insert(wire)
 
+# A Metal5 wire added across the first Metal5 fill shape, fill kept
+elif change == "metal5-wire":
+    fill = first_shape(METAL5).dbbox()
+    wire = db.DBox(fill.left - 1.0, fill.center().y - 0.1, fill.right + 1.0, fill.center().y + 0.1)
+    top.shapes(layout.layer(METAL5, 0)).insert(wire)
+
+# The first placed standard cell moved by 0.48 um
+elif change == "cell-moved":
+    cells = [instance for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_")]
+    if not cells:
+        sys.exit("no standard cell placed in " + top.name)
+    first = min(cells, key=lambda instance: (instance.bbox().bottom, instance.bbox().left))
+    first.transform(db.DTrans(db.DVector(0.48, 0)))
+
 # Files that can't be compared
 elif change == "top-renamed":
     top.name = top.name + "_copy"

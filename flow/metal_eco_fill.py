@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco_fill.py  ECO fill: released fill kept, changed layers refilled
+# metal_eco_fill.py  Refill of the layers that a metal change alters
 # -----------------------------------------------------------------------------
 
 import os
@@ -10,8 +10,8 @@ import time
 
 import pya
 
-# Layers that fill.py fills. Activ lies below Metal1 and keeps its released
-# fill in every ECO.
+# Layers that fill.py fills. Activ lies below Metal1 and keeps the base fill
+# in every metal change.
 FILLED         = ["Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 REFILLABLE     = FILLED[1:]
 
@@ -34,7 +34,7 @@ CLOCK_WIDTH    = 0.4
 
 
 def fail(message):
-    print("eco fill: " + message, file=sys.stderr)
+    print("metal eco fill: " + message, file=sys.stderr)
     sys.exit(1)
 
 
@@ -49,10 +49,10 @@ def input_file(name):
 
 
 started = time.time()
-eco_gds = input_file("GDS_FILE")
-eco_def = input_file("DEF_FILE")
-released_gds = input_file("RELEASED_GDS_FILE")
-released_def = input_file("RELEASED_DEF_FILE")
+changed_gds = input_file("GDS_FILE")
+changed_def = input_file("DEF_FILE")
+base_gds = input_file("BASE_GDS_FILE")
+base_def = input_file("BASE_DEF_FILE")
 layer_properties = input_file("LAYER_PROPERTIES")
 fill_script = input_file("FILL_SCRIPT")
 filled_gds = os.environ.get("FILLED_GDS_FILE", "")
@@ -65,7 +65,7 @@ if not refill:
     fail("FILL_LAYERS names no layer to refill")
 for name in refill:
     if name == "Activ":
-        fail("Activ lies below Metal1, its released fill is kept in every ECO")
+        fail("Activ lies below Metal1, its base fill is kept in every metal change")
     if name not in REFILLABLE:
         fail("no fill layer %s, the layers that fill.py fills are %s" % (name, " ".join(REFILLABLE)))
 kept = [name for name in FILLED if name not in refill]
@@ -95,17 +95,17 @@ def shapes(layout, name):
     return layout.top_cell().shapes(index) if index is not None else pya.Shapes()
 
 
-eco = read(eco_gds)
-released = read(released_gds)
-top = eco.top_cell()
-dbu = eco.dbu
-if released.top_cell().name != top.name or released.dbu != dbu:
+changed = read(changed_gds)
+base = read(base_gds)
+top = changed.top_cell()
+dbu = changed.dbu
+if base.top_cell().name != top.name or base.dbu != dbu:
     fail("%s has top cell %s at %g um, %s has %s at %g um"
-         % (eco_gds, top.name, dbu, released_gds, released.top_cell().name, released.dbu))
+         % (changed_gds, top.name, dbu, base_gds, base.top_cell().name, base.dbu))
 for name in FILLED:
-    if not shapes(eco, name + ".filler").is_empty():
-        fail("%s is filled already, it has shapes on %s.filler" % (eco_gds, name))
-outline = pya.Region(shapes(eco, "prBoundary.boundary"))
+    if not shapes(changed, name + ".filler").is_empty():
+        fail("%s is filled already, it has shapes on %s.filler" % (changed_gds, name))
+outline = pya.Region(shapes(changed, "prBoundary.boundary"))
 if outline.is_empty():
     fail("the top cell %s has no outline on prBoundary.boundary" % top.name)
 frame = outline.bbox()
@@ -127,33 +127,33 @@ class Parts(pya.TileOutputReceiver):
 
 
 # =============================================================================
-# Kept fill against the ECO's wires
+# Kept fill against the changed wires
 # =============================================================================
 
-# The released fill of a kept layer must not touch or come closer than the
-# rules' spacing to the ECO's wires and pins on that layer. Each released
-# layer's metal and the ECO's are measured in the same pass for the density.
+# The base fill of a kept layer must not touch or come closer than the
+# rules' spacing to the changed layout's wires and pins on that layer. The
+# metal of both layouts is measured in the same pass for the density.
 tiles = pya.TilingProcessor()
 tiles.dbu = dbu
 tiles.frame = frame.to_dtype(dbu)
 tiles.tile_size(TILE_UM, TILE_UM)
 tiles.tile_border(2 * max(RULE_SPACE.values()), 2 * max(RULE_SPACE.values()))
 tiles.threads = int(os.environ.get("NUM_CORES", "1"))
-old_fill = {name: pya.Region(shapes(released, name + ".filler")) for name in FILLED}
+old_fill = {name: pya.Region(shapes(base, name + ".filler")) for name in FILLED}
 results = {}
 for number, name in enumerate(FILLED):
-    tiles.input("eco_wires%d" % number, recursive(eco, name + ".drawing"))
-    tiles.input("eco_pins%d" % number, recursive(eco, name + ".pin"))
-    tiles.input("old_wires%d" % number, recursive(released, name + ".drawing"))
-    for kind in ("eco_metal", "old_metal", "shorts", "close"):
+    tiles.input("new_wires%d" % number, recursive(changed, name + ".drawing"))
+    tiles.input("new_pins%d" % number, recursive(changed, name + ".pin"))
+    tiles.input("old_wires%d" % number, recursive(base, name + ".drawing"))
+    for kind in ("new_metal", "old_metal", "shorts", "close"):
         results[name, kind] = Parts()
         tiles.output("%s%d" % (kind, number), results[name, kind])
-    tiles.queue("_output(eco_metal%d, (eco_wires%d & _tile).area)" % (number, number))
+    tiles.queue("_output(new_metal%d, (new_wires%d & _tile).area)" % (number, number))
     tiles.queue("_output(old_metal%d, (old_wires%d & _tile).area)" % (number, number))
     if name in kept:
         tiles.input("fill%d" % number, old_fill[name])
         space = round(RULE_SPACE[name] / dbu)
-        tiles.queue("var wires = eco_wires%d + eco_pins%d; "
+        tiles.queue("var wires = new_wires%d + new_pins%d; "
                     "_output(shorts%d, fill%d.interacting(wires), false); "
                     "_output(close%d, fill%d.separation_check(wires, %d), false)"
                     % (number, number, number, number, number, number, space))
@@ -165,24 +165,24 @@ for name in kept:
     close = {pair.bbox() for part in results[name, "close"].parts for pair in part.each()}
     if shorts or close:
         first = min(shorts or close, key=lambda box: (box.bottom, box.left)).to_dtype(dbu)
-        hazards.append("%s: %d released fill shapes touch the ECO's wires and %d edges come closer than %.2f um "
+        hazards.append("%s: %d base fill shapes touch the changed wires and %d edges come closer than %.2f um "
                        "to them, the first at %s um" % (name, len(shorts), len(close), RULE_SPACE[name], first))
 for hazard in hazards:
-    print("eco fill: " + hazard, file=sys.stderr)
+    print("metal eco fill: " + hazard, file=sys.stderr)
 if hazards:
-    fail("%s must be refilled, the released fill there is too close to the ECO's wires"
+    fail("%s must be refilled, the base fill there is too close to the changed wires"
          % " ".join(hazard.split(":")[0] for hazard in hazards))
-print("eco fill: the released fill of %s keeps its spacing to the ECO's wires in %.0f s"
+print("metal eco fill: the base fill of %s keeps its spacing to the changed wires in %.0f s"
       % (" ".join(kept), time.time() - started))
 
 # =============================================================================
 # Clock keep-outs
 # =============================================================================
 
-# A kept layer's released fill stays clear of the clock tree only if no
-# clock wire of the ECO lies within two layers of it where no clock wire of
-# 1.1 lay. Where a clock wire was taken away, the kept fill only leaves its
-# old keep-out open.
+# A kept layer's base fill stays clear of the clock tree only if no new
+# clock wire lies within two layers of it where the base had none. Where a
+# clock wire was taken away, the kept fill only leaves its old keep-out
+# open.
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(\w+)\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -223,12 +223,12 @@ def clock_wires(path):
     return {metal: region.merged() for metal, region in wires.items()}
 
 
-eco_clock = clock_wires(eco_def)
-released_clock = clock_wires(released_def)
-new_clock = {metal: eco_clock[metal] - released_clock[metal] for metal in ROUTING}
+changed_clock = clock_wires(changed_def)
+base_clock = clock_wires(base_def)
+new_clock = {metal: changed_clock[metal] - base_clock[metal] for metal in ROUTING}
 for metal in ROUTING:
     if not new_clock[metal].is_empty():
-        print("eco fill: new clock wires on %-9s %8.1f um2" % (metal, new_clock[metal].area() * dbu * dbu))
+        print("metal eco fill: new clock wires on %-9s %8.1f um2" % (metal, new_clock[metal].area() * dbu * dbu))
 reached = []
 for name in kept:
     if name not in ROUTING:
@@ -240,31 +240,31 @@ for name in kept:
         reached.append("%s (new clock wires on %s)" % (name, " ".join(near)))
 if reached:
     fail("the keep-outs of new clock wires reach %s, which must be refilled" % ", ".join(reached))
-print("eco fill: no new clock wire lies within %d layers of a kept layer" % CLOCK_REACH)
+print("metal eco fill: no new clock wire lies within %d layers of a kept layer" % CLOCK_REACH)
 
 # =============================================================================
 # Refill
 # =============================================================================
 
-# The released fill script fills every layer of the ECO's layout, and its
+# The flow's fill script fills every layer of the changed layout, and its
 # fill is taken on the refilled layers. On a kept layer it can differ from
-# the released fill only where a wire was taken away, which leaves the
-# released fill valid.
+# the base fill only where a wire was taken away, which leaves the base
+# fill valid.
 os.makedirs(work, exist_ok=True)
 refilled_gds = os.path.join(work, "refill.gds")
 fill_log = os.path.join(work, "fill.log")
 if os.path.exists(refilled_gds):
     os.remove(refilled_gds)
 refill_started = time.time()
-environment = dict(os.environ, GDS_FILE=eco_gds, DEF_FILE=eco_def, FILLED_GDS_FILE=refilled_gds,
+environment = dict(os.environ, GDS_FILE=changed_gds, DEF_FILE=changed_def, FILLED_GDS_FILE=refilled_gds,
                    LAYER_PROPERTIES=layer_properties)
 with open(fill_log, "w") as log:
     status = subprocess.call(["klayout", "-zz", "-r", fill_script], env=environment, stdout=log, stderr=log)
 if status:
     with open(fill_log) as log:
         sys.stderr.write("".join(log.readlines()[-10:]))
-    fail("%s failed on %s, see %s" % (fill_script, eco_gds, fill_log))
-print("eco fill: %s filled the ECO's layout in %.0f s, log %s" % (fill_script, time.time() - refill_started, fill_log))
+    fail("%s failed on %s, see %s" % (fill_script, changed_gds, fill_log))
+print("metal eco fill: %s filled the changed layout in %.0f s, log %s" % (fill_script, time.time() - refill_started, fill_log))
 fresh = read(refilled_gds)
 if fresh.top_cell().name != top.name:
     fail("%s has top cell %s, not %s" % (refilled_gds, fresh.top_cell().name, top.name))
@@ -281,7 +281,7 @@ def area_sum(name, kind):
 moved = []
 frame_area = frame.area()
 for name in FILLED:
-    old_shapes = shapes(released, name + ".filler")
+    old_shapes = shapes(base, name + ".filler")
     new_shapes = shapes(fresh, name + ".filler")
     new_fill = pya.Region(new_shapes)
     difference = old_fill[name] ^ new_fill
@@ -289,18 +289,18 @@ for name in FILLED:
         source, fill_area, action = old_shapes, old_fill[name].area(), "kept"
     else:
         source, fill_area, action = new_shapes, new_fill.area(), "refilled"
-    top.shapes(eco.layer(*kit_layers[name + ".filler"])).insert(source)
-    print("eco fill: %-9s %-8s %7d shapes, %7d in 1.1 and %7d by fill.py now, xor %9.1f um2, "
-          "density %5.1f%%, 1.1 %5.1f%%"
+    top.shapes(changed.layer(*kit_layers[name + ".filler"])).insert(source)
+    print("metal eco fill: %-9s %-8s %7d shapes, %7d in the base and %7d by fill.py now, xor %9.1f um2, "
+          "density %5.1f%%, base %5.1f%%"
           % (name, action, source.size(), old_shapes.size(), new_shapes.size(), difference.area() * dbu * dbu,
-             100.0 * (area_sum(name, "eco_metal") + fill_area) / frame_area,
+             100.0 * (area_sum(name, "new_metal") + fill_area) / frame_area,
              100.0 * (area_sum(name, "old_metal") + old_fill[name].area()) / frame_area))
     if name in kept and not difference.is_empty():
         moved.append(name)
 if moved:
-    print("eco fill: fill.py would fill %s otherwise, since wires were taken away near it; the released fill "
-          "is kept there" % " ".join(moved))
+    print("metal eco fill: fill.py would fill %s otherwise, since wires were taken away near it. The base "
+          "fill is kept there." % " ".join(moved))
 
 os.makedirs(os.path.dirname(os.path.abspath(filled_gds)), exist_ok=True)
-eco.write(filled_gds)
-print("eco fill: wrote %s in %.0f s" % (filled_gds, time.time() - started))
+changed.write(filled_gds)
+print("metal eco fill: wrote %s in %.0f s" % (filled_gds, time.time() - started))

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco_image.py  Picture of the wires that an ECO adds and removes
+# metal_eco_image.py  Picture of wires a metal change adds and removes
 # -----------------------------------------------------------------------------
 
 import os
@@ -24,14 +24,14 @@ def read(path):
 
 
 base = read(os.environ["BASE_GDS"])
-eco = read(os.environ["ECO_GDS"])
-dbu = eco.dbu
+changed = read(os.environ["CHANGED_GDS"])
+dbu = changed.dbu
 
 
 def region(layout, gds):
     index = layout.find_layer(*gds)
     if index is None:
-        sys.exit("eco image: no layer %d/%d" % gds)
+        sys.exit("metal eco image: no layer %d/%d" % gds)
     return pya.Region(layout.top_cell().begin_shapes_rec(index))
 
 
@@ -40,25 +40,25 @@ added = {}
 removed = {}
 for name, gds in METALS.items():
     before = pya.Region(base.top_cell().shapes(base.find_layer(*gds)))
-    after = pya.Region(eco.top_cell().shapes(eco.find_layer(*gds)))
+    after = pya.Region(changed.top_cell().shapes(changed.find_layer(*gds)))
     added[name] = after - before
     removed[name] = before - after
 changes = pya.Region()
 for name in METALS:
     changes += added[name] + removed[name]
 if changes.is_empty():
-    sys.exit("eco image: the two layouts have the same wires")
+    sys.exit("metal eco image: the two layouts have the same wires")
 frame = changes.bbox().enlarged(round(MARGIN_UM / dbu))
-print("eco image: changes within %s um" % frame.to_dtype(dbu))
+print("metal eco image: changes within %s um" % frame.to_dtype(dbu))
 
 # A small layout of the frame: every wire grey, then the removed and added
 # wires over it
 picture = pya.Layout()
 picture.dbu = dbu
-top = picture.create_cell("eco")
+top = picture.create_cell("change")
 layers = []
 for number, (name, gds) in enumerate(METALS.items()):
-    wires = region(eco, gds) & pya.Region(frame)
+    wires = region(changed, gds) & pya.Region(frame)
     layer = picture.layer(100 + number, 0)
     top.shapes(layer).insert(wires)
     layers.append((layer, UNCHANGED))
@@ -87,4 +87,4 @@ view.zoom_fit()
 width = int(os.environ.get("IMAGE_WIDTH", "800"))
 height = round(width * frame.height() / frame.width())
 view.save_image(os.environ["IMAGE_FILE"], width, height)
-print("eco image: wrote %s, %d by %d" % (os.environ["IMAGE_FILE"], width, height))
+print("metal eco image: wrote %s, %d by %d" % (os.environ["IMAGE_FILE"], width, height))

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco_splice.py  Routed ECO nets into the layout's DEF
+# metal_eco_splice.py  Routed nets of a metal change into a DEF
 # -----------------------------------------------------------------------------
 
 import argparse

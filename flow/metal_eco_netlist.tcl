@@ -1,11 +1,11 @@
 # -----------------------------------------------------------------------------
-# eco_netlist.tcl  Release 1.2 connections on the delivered database
+# metal_eco_netlist.tcl  Change list applied to the final database
 # -----------------------------------------------------------------------------
 
 source flow/load.tcl
-read_db $::env(ECO_BASE_DB)
+read_db $::env(METAL_ECO_BASE_DB)
 set block [ord::get_db_block]
-set results $::env(ECO_RESULTS)
+set results $::env(METAL_ECO_RESULTS)
 
 # =============================================================================
 # Change list
@@ -13,7 +13,7 @@ set results $::env(ECO_RESULTS)
 
 set spares {}
 set changes {}
-set list_file [open $::env(ECO_CHANGES)]
+set list_file [open $::env(METAL_ECO_CHANGES)]
 while {[gets $list_file line] >= 0} {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -21,6 +21,9 @@ while {[gets $list_file line] >= 0} {
   }
   switch -- [lindex $line 0] {
     spare {
+      if {[llength $line] < 4} {
+        error "change list: a spare row without its kind and function: $line"
+      }
       dict set spares [lindex $line 1] [lrange $line 2 end]
     }
     pin {
@@ -35,6 +38,9 @@ while {[gets $list_file line] >= 0} {
   }
 }
 close $list_file
+if {![llength $changes]} {
+  error "change list: no pin row in $::env(METAL_ECO_CHANGES)"
+}
 
 # =============================================================================
 # Connections
@@ -46,10 +52,10 @@ proc net_name {net} {
 }
 
 set touched {}
-set log [open $results/eco_changes.log w]
+set log [open $results/changes.log w]
 foreach change $changes {
   lassign $change instance pin from to
-  set reason [lrange $change 4 end]
+  set reason [join [lrange $change 4 end]]
   set inst [$block findInst $instance]
   if {$inst eq "NULL"} {
     error "change list: no instance $instance"
@@ -72,6 +78,7 @@ foreach change $changes {
     }
     set net [odb::dbNet_create $block $to]
   }
+
   # Spares and their ties are dont_touch, which also bars a new connection.
   set held [list $inst $net]
   if {$current ne "-"} {
@@ -111,7 +118,7 @@ dict for {instance function} $spares {
   if {!$used} {
     error "change list: spare $instance is listed but keeps every input tied"
   }
-  puts $log [format "spare %-22s %s" $instance $function]
+  puts $log [format "spare %-22s %s" $instance [join $function]]
 }
 close $log
 
@@ -119,9 +126,32 @@ close $log
 # Changed nets
 # =============================================================================
 
-# Each changed net loses its wires and is routed again as a whole. Every
-# other net keeps its wires as released.
-set changed_file [open $results/eco_changed_nets.txt w]
+# A changed net loses its wires and is routed again as a whole, so its old
+# wires must lie on masks that the change may alter. A net with wires
+# higher up would change a mask that stays as it is.
+set masks $::env(METAL_ECO_MASKS)
+proc wire_layers {wire} {
+  set layers {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    } else {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+  dict keys $layers
+}
+
+set changed_file [open $results/changed_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   set drivers 0
@@ -133,10 +163,26 @@ foreach name [lsort [dict keys $touched]] {
       incr loads
     }
   }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
   if {$drivers != 1 || $loads == 0} {
     error "net $name has $drivers drivers and $loads loads after the change"
   }
   if {[$net getWire] ne "NULL"} {
+    set outside {}
+    foreach layer [wire_layers [$net getWire]] {
+      if {$layer ni $masks} {
+        lappend outside $layer
+      }
+    }
+    if {[llength $outside]} {
+      error "net $name has wires on [join [lsort $outside]], outside the masks that the change may alter ($masks)"
+    }
     odb::dbWire_destroy [$net getWire]
   }
   puts $changed_file $name
@@ -148,12 +194,15 @@ puts "changed nets: [dict size $touched]"
 # Scan chain table
 # =============================================================================
 
-# The spare flop follows the flop whose output now feeds its scan input.
+# A spare flop whose scan input moves follows the flop that now drives it.
 set scan_flop ""
 set scan_after ""
 foreach change $changes {
   lassign $change instance pin from to
   if {$pin eq "SCD" && [dict exists $spares $instance]} {
+    if {$scan_flop ne ""} {
+      error "change list: more than one spare flop joins a scan chain"
+    }
     set scan_flop $instance
     foreach iterm [[$block findNet $to] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -162,9 +211,9 @@ foreach change $changes {
     }
   }
 }
-set chains_in [open $::env(ECO_BASE_CHAINS)]
+set chains_in [open $::env(METAL_ECO_BASE_CHAINS)]
 set chains_out [open $results/scan_chains.txt w]
-puts $chains_out "# Generated by flow/eco_netlist.tcl from the chains of release 1.1"
+puts $chains_out "# Generated by flow/metal_eco_netlist.tcl from the base chains and the change list"
 set inserted 0
 set shift 0
 set current_chain ""
@@ -198,18 +247,18 @@ if {$scan_flop ne "" && $inserted != 1} {
 # Spare cell list
 # =============================================================================
 
-set spares_in [open $::env(ECO_BASE_SPARES)]
+set spares_in [open $::env(METAL_ECO_BASE_SPARES)]
 set spares_out [open $results/spare_cells.txt w]
 set marked 0
 set header 1
 while {[gets $spares_in line] >= 0} {
   if {$header && [string index $line 0] ne "#"} {
-    puts $spares_out "# Release 1.2 takes the spares marked used, for the function given."
+    puts $spares_out "# Spares marked used are taken by the metal change, for the function given."
     set header 0
   }
   set instance [lindex $line 0]
   if {[string index $line 0] ne "#" && [dict exists $spares $instance]} {
-    append line "  used: [dict get $spares $instance]"
+    append line "  used: [join [dict get $spares $instance]]"
     incr marked
   }
   puts $spares_out $line
@@ -220,5 +269,5 @@ if {$marked != [dict size $spares]} {
   error "spare list: $marked of [dict size $spares] spares taken were found"
 }
 
-write_db $results/eco_netlist.odb
-write_def $results/eco_netlist.def
+write_db $results/metal_eco_netlist.odb
+write_def $results/metal_eco_netlist.def

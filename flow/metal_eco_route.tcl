@@ -1,46 +1,52 @@
 # -----------------------------------------------------------------------------
-# eco_route.tcl  Routing of the changed nets alone
+# metal_eco_route.tcl  Routing of the changed nets alone
 # -----------------------------------------------------------------------------
 
 # The router also moves the wires of nets next to the ones that it routes.
 # Every net outside the change is therefore held as special wiring, which
 # the router only avoids, and the changed nets are routed around it. A pass
-# routes the changed nets of one kind on the layers of ECO_ROUTE_LAYERS. A
-# changed net routed by an earlier pass is held too, and one of a later pass
-# waits without wires. Clock nets are routed on Metal1 and Metal2, because
-# the fill keeps clear of a clock wire up to two layers above it, and Metal4
-# is the highest layer that the other changed nets leave to be filled again
-# anyway.
+# routes the changed nets of one kind, clock or signal, on the layers of
+# METAL_ECO_ROUTE_LAYERS. A changed net routed by an earlier pass is held
+# too, and one of a later pass waits without wires.
 source flow/load.tcl
-if {[file extension $::env(ECO_ROUTE_DB)] eq ".def"} {
-  read_def $::env(ECO_ROUTE_DB)
+if {[file extension $::env(METAL_ECO_ROUTE_DB)] eq ".def"} {
+  read_def $::env(METAL_ECO_ROUTE_DB)
 } else {
-  read_db $::env(ECO_ROUTE_DB)
+  read_db $::env(METAL_ECO_ROUTE_DB)
 }
 set block [ord::get_db_block]
+set results $::env(METAL_ECO_RESULTS)
+set pass $::env(METAL_ECO_ROUTE_PASS)
 
 set changed {}
-set names_file [open $::env(ECO_CHANGED_NETS)]
+set names_file [open $::env(METAL_ECO_CHANGED_NETS)]
 while {[gets $names_file name] >= 0} {
   dict set changed $name 1
 }
 close $names_file
 
-# The pass takes the changed nets of its kind, clock or signal.
 set routed {}
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "changed net $name is not in $::env(METAL_ECO_ROUTE_DB)"
+  }
   set clock [expr {[$net getSigType] eq "CLOCK"}]
-  if {$clock == ($::env(ECO_ROUTE_KIND) eq "clock")} {
+  if {$clock == ($::env(METAL_ECO_ROUTE_KIND) eq "clock")} {
     dict set routed $name 1
   }
 }
-if {![dict size $routed]} {
-  error "no changed net of kind $::env(ECO_ROUTE_KIND)"
-}
-set routed_file [open $::env(ECO_RESULTS)/$::env(ECO_ROUTE_PASS).nets w]
-puts $routed_file [join [lsort [dict keys $routed]] \n]
+set routed_file [open $results/$pass.nets w]
+puts -nonewline $routed_file [join [lsort [dict keys $routed]] \n]
 close $routed_file
+
+# A change without nets of this kind leaves the pass nothing to route, and
+# the splice then takes no net from its DEF.
+if {![dict size $routed]} {
+  puts "no changed net of kind $::env(METAL_ECO_ROUTE_KIND), nothing routed"
+  write_def $results/$pass.def
+  exit
+}
 
 # =============================================================================
 # Held wiring
@@ -96,13 +102,13 @@ puts "held nets [llength $held_nets], nets of a later pass $waiting, nets routed
 # Routing
 # =============================================================================
 
-set_routing_layers -signal $::env(ECO_ROUTE_LAYERS)
+set_routing_layers -signal $::env(METAL_ECO_ROUTE_LAYERS)
 foreach {layers share} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $share
 }
 global_route -verbose
-lassign [split $::env(ECO_ROUTE_LAYERS) -] bottom top
-detailed_route -output_drc $::env(ECO_RESULTS)/drc_$::env(ECO_ROUTE_PASS).rpt \
+lassign [split $::env(METAL_ECO_ROUTE_LAYERS) -] bottom top
+detailed_route -output_drc $results/drc_$pass.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
 # Only the routed nets are read from this pass's DEF, and the held nets
@@ -114,4 +120,4 @@ foreach net $held_nets {
   }
   $net clearSpecial
 }
-write_def $::env(ECO_RESULTS)/$::env(ECO_ROUTE_PASS).def
+write_def $results/$pass.def
