@@ -8,7 +8,9 @@ DIFRX Integration Notes
 DIFRX is delivered as a hard block with its GDS, LEF, Liberty views of the
 slow, typical and fast corners, routed netlist, SPEF, the constraints of
 its three modes and a list of its spare cells. These notes describe release
-1.2, a metal-only change of release 1.1 (section 1.4). The modem carries
+1.2, a metal-only change of release 1.1 (section 1.4), and the 2.0 base,
+which carries the same function in its RTL and is laid out again with the
+same outline, pins and supply pins (section 1.5). The modem carries
 two instances, one for each IF stream. Ports
 lie on the edges listed in DIFRX Ports and Registers, section 1, with
 ``clk_core`` in the middle of the north edge. The block uses Metal1 to
@@ -174,6 +176,20 @@ every chain in order. The new flop lies 2.827 ns after the ``clk_core`` pin
 at the slow corner, the latest ``clk_div4`` sink and 0.173 ns inside its
 window, and the figures of every clock are in ``clock_slow.rpt`` of the
 hand-off files (run signoff-8).
+
+1.5 The 2.0 base
+----------------
+
+The 2.0 base carries the change of release 1.2 in its RTL and reads ``ID``
+0xD1F0_0200, full-layer revision 0x02 and metal revision 0x00 (DIFRX Ports
+and Registers, section 2.2). Its outline, every signal pin (name, direction,
+layer, shape and place) and both supply pins equal those of release 1.2, as
+the footprint record in doc/footprint/release_1p2.txt gives them and ``make
+check-footprint`` checks on its LEF (run signoff-9), so it can take 1.2's
+place on the chip without a change there. Its cells, wires and fill are
+new, and its insertion delays and latencies are those of run signoff-9. The
+75 spare-cell clusters are placed on the same grid as in 1.1, and the
+spare flops stay off the scan chains. The 2.0 base is not a release.
 
 2 Divider Sync
 ==============
@@ -360,10 +376,10 @@ layout are listed in run record signoff-5.
 6 Hand-off Files
 ================
 
-The views of the routed block are built from the delivered layout of
-release 1.2, the metal change of section 1.4 on the layout of release 1.1,
-with ``make eco-views``. The views of release 1.1 come from ``make views``,
-which ``make views-check`` checks. The files handed over are listed below.
+The views of the routed block are built with ``make views``, which ``make
+views-check`` checks. The main branch builds those of the 2.0 base, and the
+views of releases 1.0 to 1.2 are built from their own commits (README,
+release table). The files handed over are listed below.
 
 .. table::
 
@@ -386,6 +402,8 @@ which ``make views-check`` checks. The files handed over are listed below.
                                      pattern
    ``difrx_spare_cells.txt``         Spare cells with their kinds and
                                      places, for metal-only fixes
+   ``difrx_scan_chains.txt``         Scan chains: chain, order, flop and the
+                                     clock tree of each chain (2.0 base on)
    ``difrx_chip.sdc``                Chip constraints for the divided-clock ports
                                      of the timing models
    ``clock_slow.rpt``                Measured insertion delay, skew, margins
