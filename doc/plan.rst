@@ -1016,5 +1016,10 @@ show each one met.
    predictor latency of 8      The gates use the existing load conditions, so no
    ``clk_core`` cycles and     cycle is added. The testbench's probes count the
    loop latency of 6           free-running clocks (section 9.2) and would fail
-   ``clk_div4`` cycles         a gated unit that answers late.
+   ``clk_div4`` cycles         a gated unit that answers late. The playout
+                               expects each prediction within 8 cycles of
+                               its issue, so a gate that delays the
+                               predictor also changes the concealed samples,
+                               as the bench's copy with a held predictor
+                               clock showed.
    ==========================  ==================================================
