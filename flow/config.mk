@@ -101,7 +101,7 @@ export CLOCK_ROOT_DEPTH      = 20
 export CLOCK_PORT_BUFFER     = sg13g2_buf_4
 export SCAN_CLOCK_BUFFER     = sg13g2_buf_8
 export CLOCK_CORE_LATENCY    = 2.67
-export CLOCK_MAC_LATENCY     = 2.61
+export CLOCK_MAC_LATENCY     = 2.55
 export CLOCK_DIVIDED_OFFSET  = 0.39
 
 # Delay cells for the lines, longest first, each with its delay in ns
@@ -140,9 +140,10 @@ export EXTRACTION_RULES_FILE = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # CLOCK_WINDOW_MARGIN inside them: 0.1 ns, and 0.02 ns for the difference
 # between its own estimate of new clock nets and their extraction. The fill
 # comes later and only adds delay, so the late edge of each clock is kept
-# further inside by what the fill added to it in run fill-3.
+# further inside by what the fill adds to it: 0.09 ns on clk_core in run
+# fill-3, and 0.069 ns on clk_mac in run fill-4, more than fill-3 gave.
 export CLOCK_WINDOWS          = clk_core 2.2 2.7 clk_mac 2.2 2.7 clk_div2 2.5 3.0 clk_div4 2.5 3.0
 export CLOCK_WINDOW_MARGIN    = 0.12
-export CLOCK_FILL_DELAY       = clk_core 0.09 clk_mac 0.03 clk_div2 0.08 clk_div4 0.08
+export CLOCK_FILL_DELAY       = clk_core 0.09 clk_mac 0.07 clk_div2 0.08 clk_div4 0.08
 export ECO_SETUP_SLACK_MARGIN = 0.05
 export ECO_HOLD_SLACK_MARGIN  = 0.03

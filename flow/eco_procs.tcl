@@ -191,7 +191,7 @@ proc pad_early_sinks {windows} {
 }
 
 # Early sinks are padded first. A clock whose latest sinks are late is then
-# moved earlier as a whole, by resizing a cell of its delay line, where its
+# moved earlier as a whole, by resizing cells of its delay line, where its
 # earliest sinks have room for that, and sinks left early by the move are
 # padded again. Every line change is kept only if it brings the sinks
 # closer to the aims.
@@ -199,48 +199,52 @@ proc repair_clock_windows {windows} {
   set margin $::env(CLOCK_WINDOW_MARGIN)
   set changes [pad_early_sinks $windows]
 
-  set windows [clock_windows]
   set masters [lmap {cell delay} $::env(CLOCK_DELAY_CELLS) {set cell}]
   lappend masters sg13g2_buf_4 sg13g2_buf_8
-  dict for {clock window} $windows {
-    if {[dict get $window max] <= [late_aim $clock $window]} continue
-    # Of the changes that bring the sinks closest to the aims, the one that
-    # moves the clock least is kept, to leave the latency difference to the
-    # other clocks as it was.
-    set start [window_excess $windows]
-    set best $start
-    set best_shift Inf
-    set choice {}
-    foreach inst [get_cells -quiet ${clock}_delay*] {
-      unset_dont_touch $inst
-      set original [get_property $inst ref_name]
-      foreach master $masters {
-        if {$master eq $original} continue
-        replace_cell $inst $master
-        set trial [clock_windows]
-        set excess [window_excess $trial]
-        set shift [expr {abs([dict get $trial $clock mean] - [dict get $window mean])}]
-        if {$excess < $start - 0.001 &&
-            ($excess < $best - 0.001 || ($excess <= $best + 0.001 && $shift < $best_shift))} {
-          set best $excess
-          set best_shift $shift
-          set choice [list $inst $original $master]
+  foreach clock [dict keys $windows] {
+
+    # One line cell changes at a time, up to three, while the latest sink
+    # is late. Of the changes that bring the sinks closest to the aims, the
+    # one that moves the clock least is kept, to leave the latency
+    # difference to the other clocks as it was.
+    for {set round 0} {$round < 3} {incr round} {
+      set windows [clock_windows]
+      set window [dict get $windows $clock]
+      if {[dict get $window max] <= [late_aim $clock $window]} break
+      set start [window_excess $windows]
+      set best $start
+      set best_shift Inf
+      set choice {}
+      foreach inst [get_cells -quiet ${clock}_delay*] {
+        unset_dont_touch $inst
+        set original [get_property $inst ref_name]
+        foreach master $masters {
+          if {$master eq $original} continue
+          replace_cell $inst $master
+          set trial [clock_windows]
+          set excess [window_excess $trial]
+          set shift [expr {abs([dict get $trial $clock mean] - [dict get $window mean])}]
+          if {$excess < $start - 0.001 &&
+              ($excess < $best - 0.001 || ($excess <= $best + 0.001 && $shift < $best_shift))} {
+            set best $excess
+            set best_shift $shift
+            set choice [list $inst $original $master]
+          }
+          replace_cell $inst $original
         }
-        replace_cell $inst $original
+        set_dont_touch $inst
       }
-      set_dont_touch $inst
-    }
-    if {[llength $choice]} {
+      if {![llength $choice]} {
+        lappend changes [format "%s: latest sink %.3f ns, no line cell change brings it inside the aim" \
+          $clock [dict get $window max]]
+        break
+      }
       lassign $choice inst original master
       unset_dont_touch $inst
       replace_cell $inst $master
       set_dont_touch $inst
-      set windows [clock_windows]
       lappend changes [format "%s: line cell %s from %s to %s, latest sink now %.3f ns" \
-        $clock [get_name $inst] $original $master [dict get $windows $clock max]]
-    } else {
-      lappend changes [format "%s: latest sink %.3f ns, no line cell change brings it inside the aim" \
-        $clock [dict get $window max]]
+        $clock [get_name $inst] $original $master [dict get [clock_windows] $clock max]]
     }
   }
   lappend changes {*}[pad_early_sinks [clock_windows]]
