@@ -260,4 +260,4 @@ with the test or run that covers each.
      - The README names both figures with the release and run that made
        them, states that 1.2's fill margin was not measured and its
        breakdown not recorded, and gives the 2.0 base's own figures.
-     - fill-4, power-1
+     - fill-4, fill-5, power-1

@@ -106,3 +106,11 @@ The ECO can choose only among the line cells, and the one that moves
 ``clk_core`` least and still meets its late aim gave this. The margin of
 0.063 ns is the smallest of the clock targets, and a clock gate added ahead
 of ``clk_core`` sinks in release 2.0 would reduce it further.
+
+Run fill-4 then found the fill adding 0.069 ns to the latest ``clk_mac``
+sink of this layout, more than the 0.03 ns allowed for it, and commit
+3716b2a aims ``clk_mac`` earlier and lets the ECO change several line cells
+(run record fill-4). That layout, final DEF sha256 097ac877, has every sink
+inside the ECO's aims and a latency difference of 0.392 ns, and is the one
+that runs fill-5 and signoff-11 measure.
+
