@@ -243,7 +243,7 @@ with the test or run that covers each.
        full-layer revision and the reset value 0xD1F0_0200, which the RTL,
        the model and its self-test, the bench and the four-state bench
        take. The bench's check fails on an RTL copy that reads 0xD1F0_0101.
-     - ``make bench-cases``, ``make model-check``, signoff-9 (four-state)
+     - ``make bench-cases``, ``make model-check``, signoff-11 (four-state)
    * - P4
      - Landing the RTL change alone would leave ``make signoff`` checking a
        rebuilt 1.0 layout (``make check-base``) that the new RTL can't
@@ -251,7 +251,7 @@ with the test or run that covers each.
      - medium
      - The RTL change, the one flow, the retirement of eco/ and of the
        check against 1.0, and the README land together.
-     - signoff-9, a clean clone of the landing
+     - signoff-11, a clean clone of the one flow with every own check
    * - P5
      - The order gave 0.035 ns of clock margin as 1.2's and 11.8 mW of clock
        power as part of 1.2's 44.17 mW, while fill-3 measured 1.1 and
