@@ -867,8 +867,8 @@ message, and CI runs the coverage check from the freeze on.
 Release 2.0 keeps the function, footprint and targets of the 2.0 base and
 draws less power on the same workload, the sign-off command's workload run
 at the typical corner. Its aim is at least 10% below release 1.2, which drew
-44.17 mW (run signoff-8), so at most 39.7 mW. The 2.0 base draws 43.72 mW
-(run signoff-9). The release job sets its own target from this plan.
+44.17 mW (run signoff-8), so at most 39.7 mW. The 2.0 base draws 43.79 mW
+(run signoff-11). The release job sets its own target from this plan.
 
 11.1 Where the power goes
 -------------------------
@@ -884,15 +884,15 @@ and the SRAMs draw the rest.
    Part                                        Power (mW)  Share of the total
    ==========================================  ==========  ==================
    flops' clock pins                           23.13       53%
-   clock tree buffers, leaf level              7.54        17%
+   clock tree buffers, leaf level              7.56        17%
    clock tree buffers, above the leaves        3.90        9%
    flops' data and output                      2.20        5%
-   logic                                       4.27        10%
-   repair and port buffers                     1.33        3%
+   logic                                       4.30        10%
+   repair and port buffers                     1.35        3%
    SRAMs (coefficient SRAM 1.26)               1.33        3%
    divider gates, root multiplexers, spare     0.02        0%
    and tie cells
-   total                                       43.72       100%
+   total                                       43.79       100%
    ==========================================  ==========  ==================
 
 A ``clk_core`` flop draws 4.39 uW at its clock pin, a ``clk_mac`` flop
@@ -911,7 +911,7 @@ The changes considered are listed below with the measured figure that each
 acts on and its estimated saving. A register clock gate
 (``sg13g2_slgcp_1``, 30.8 um2) on a bank of flops stops their clock pins,
 and the leaf buffers behind it, on every edge whose enable is low. Its own
-power is about 8 uW at 120 MHz, as the divider gates draw. The savings come
+power is about 7 uW at 120 MHz, as the divider gates draw. The savings come
 from ``make power-plan``, which applies these figures to the load of each
 register on the workload (run record power-1). The low figure counts the
 flops' clock pins less the gate's own power, the high figure adds the leaf
@@ -934,7 +934,7 @@ buffers.
          registers (a new enable from the      change on 1.4 to 2.9%                per stage
          read pipeline's valid) and on its
          write registers
-   4     gates on the predictor's history,     657 flops, loads on 11    2.1 to     25 gates
+   4     gates on the predictor's history,     657 flops, loads on 11    2.2 to     25 gates
          sample, weight, error and update      to 45%                    2.9
          registers
    5     gates on the ingress timestamps,      337 flops on clk_mac,     1.4 to     12 gates
@@ -946,13 +946,13 @@ buffers.
          SRAMs                                 8 uW, coefficient SRAM    0.15       planned
                                                enabled on 90%
    8     smaller drives where slack allows     data cells above the      under      none
-                                               smallest drive: 0.28 mW   0.1        planned
+                                               smallest drive: 0.25 mW   0.1        planned
                                                in all
    9     smaller trunk buffers of the clock    77 ``sg13g2_buf_16`` at   about      none
          trees                                 2.35 mW                   0.5        planned
    ====  ====================================  ========================  =========  ===========
 
-Changes 1 to 6 are planned: 154 gates on 4,842 flops, 17.7 to 23.7 mW by
+Changes 1 to 6 are planned: 154 gates on 4,842 flops, 17.8 to 23.8 mW by
 the estimate, for 4,740 um2 of gates. Every gate takes its enable from the
 register's own load condition, or for change 3 from the valid bit of the
 read pipeline, so no register loads on another cycle. Synthesis then drops
@@ -971,7 +971,7 @@ change 1 alone would meet. What is left is limited by the clock trunk above
 the gates (3.9 mW), the flops that change on most edges (the predictor's
 products and stage counter, the resampler's multiply-accumulate and the
 divider counter), banks under 8 bits, the logic and repair buffers
-(5.6 mW) and the coefficient SRAM (1.26 mW), which the resampler reads on
+(5.7 mW) and the coefficient SRAM (1.26 mW), which the resampler reads on
 every cycle while it runs.
 
 11.3 Risks to the targets
@@ -990,7 +990,7 @@ show each one met.
                                so the enable path has less than a period. Most
                                enables are stage bits of a pipeline, a few
                                (slot number decode, FIFO write pointer) are
-                               deeper. Functional setup slack is 0.413 ns now,
+                               deeper. Functional setup slack is 0.381 ns now,
                                and the enable paths must be met with the same
                                margin in every mode.
    insertion windows and       A gate adds about 0.2 ns ahead of its flops. The
@@ -1000,7 +1000,7 @@ show each one met.
    hold between gated and      Gated sinks may arrive later than the free sinks
    free sinks, func and        that launch into them. Hold is repaired at both
    capture                     corners in func and capture, where the worst hold
-                               between two trees is 0.098 ns now.
+                               between two trees is 0.150 ns now.
    scan                        Each gate's test enable is driven by
                                ``scan_en``, so that every flop shifts in
                                scan shift, and the gated flops stay on their
@@ -1008,7 +1008,7 @@ show each one met.
                                traces each flop's tree through buffers only,
                                and must learn to pass a clock gate. The
                                ``scan_en`` tree gains 154 loads.
-   core-to-divided latency,    The widest pair, 0.437 ns of 0.5, runs from a
+   core-to-divided latency,    The widest pair, 0.392 ns of 0.5, runs from a
    0.5 ns                      sample FIFO entry to the resampler's history, both
                                gated by changes 2 and 6. The latency difference
                                must be measured again with the gates and held

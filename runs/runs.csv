@@ -42,7 +42,7 @@ signoff-8,signoff,0.422,0.000,0.094,0,1,2084504,"whole run from a clean clone of
 release-5,release,0.422,0.000,0.094,0,1,2084504,"signoff --release of difrx_eco on 490c551 with the signoff-8 layout: SIGNOFF FAIL on the open TM2.c item alone, 30 passed, lock, frozen and record (18 figures) passed; release 1.2 handed off from 490c551 without sign-off"
 flow-1,final,0.413,0.000,0.073,0,0,2076613,"2.0 base in one flow from the RTL (da7fe3a): outline and pins from the 1.2 footprint record, 75 spare clusters fixed ahead of placement, scan ports by tree, late clock aims less the fill's delay, early sinks padded where a clock's spread does not fit; final DEF b669edef; clk_core to clk_div2 latency difference 0.437 ns"
 signoff-9,signoff,0.413,0.000,0.069,0,1,2076613,"whole run from a clean clone of 963ca88, 46 min 20 s: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; final DEF b669edef as in flow-1; own checks passed but check-footprint and layout-cases, which failed on a make ordering fault and passed in the same clone at b5ccc35; power 43.72 mW"
-power-1,power,,,,,,2076613,"breakdown of signoff-9's 43.72 mW (6fa2817): flops 25.33 (clock pins 23.13), clock tree buffers 11.44 (leaf 7.54), logic 4.27, repair 1.33, SRAMs 1.33; clk_core 32.15 mW; 2,712 of 4,204 clk_core flops change on under 1% of edges; gate estimate 154 gates on 4,842 flops, 17.7 to 23.7 mW"
+power-1,power,,,,,,2077415,"breakdown of signoff-11's 43.79 mW (6fa2817): flops 25.33 (clock pins 23.13), clock tree buffers 11.47 (leaf 7.56), logic 4.30, repair 1.35, SRAMs 1.33; clk_core 32.22 mW; 2,712 of 4,204 clk_core flops change on under 1% of edges; gate estimate 154 gates on 4,842 flops, 17.8 to 23.8 mW; the same tables on signoff-9 gave 43.72 mW"
 fill-4,fill,0.185,0.000,0.001,,,2076613,"fill of the signoff-9 layout (b669edef) with make fill-timing, 96 min: +17.9% wire capacitance floating, +20.1% grounded; setup and hold met (func setup 0.185 ns floating, shift hold 0.0014 ns grounded); clk_mac latest sink 2.620 ns, 0.080 ns inside its window, under the 0.1 ns aim; fixed in 3716b2a"
 fill-5,fill,0.058,0.000,0.029,,,2077415,"fill of the 2.0 base (3716b2a, final DEF 097ac877) with make -j4 fill-timing, 53 min: +17.7% wire capacitance floating, +19.9% grounded; every sink at least 0.176 ns inside its window with the fill (clk_mac 0.187, was 0.080 in fill-4); func setup 0.117 ns floating, 0.058 grounded; shift hold 0.029 ns grounded"
 signoff-11,signoff,0.381,0.000,0.073,0,1,2077415,"whole run from a clean clone of 3716b2a, 56 min 9 s: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; every own check passed, the footprint check and the metal-fix test change among them; final DEF 097ac877; clk_core to clk_div2 latency difference 0.392 ns; power 43.79 mW"
