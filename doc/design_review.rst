@@ -243,7 +243,8 @@ with the test or run that covers each.
        full-layer revision and the reset value 0xD1F0_0200, which the RTL,
        the model and its self-test, the bench and the four-state bench
        take. The bench's check fails on an RTL copy that reads 0xD1F0_0101.
-     - ``make bench-cases``, ``make model-check``, signoff-11 (four-state)
+     - ``make bench-cases``, ``make model-check``, ``make
+       four-state-cases``, signoff-11 (four-state)
    * - P4
      - Landing the RTL change alone would leave ``make signoff`` checking a
        rebuilt 1.0 layout (``make check-base``) that the new RTL can't
