@@ -103,6 +103,8 @@ FOUR_STATE_BENCH = tb/four_state_tb.sv
 FOUR_STATE_LOG   = $(SIM_BUILD)/four_state.log
 FOUR_STATE_CASES = $(SIM_BUILD)/four-state-cases
 FOUR_STATE_RTL   = $(FOUR_STATE_CASES)/state_unreset
+FOUR_STATE_ID    = $(FOUR_STATE_CASES)/id_metal_revision
+ID_CASE_REASON   = ID reads 0xd1f00101, expected 0xd1f00200 after reset
 NETLIST_LOG      = $(SIM_BUILD)/four_state_netlist.log
 
 .PHONY: four-state four-state-cases four-state-netlist
@@ -112,10 +114,11 @@ four-state: $(RTL_SOURCES) $(SIM_CELLS) $(FOUR_STATE_BENCH)
 	  no control output or divided clock unknown)
 	grep '^four-state' $(FOUR_STATE_LOG)
 
-# A run without the div_sync pulse, and the register port's state left out
-# of reset in a copy of the RTL
+# A run without the div_sync pulse, and two copies of the RTL: one with the
+# register port's state left out of reset, one with the ID of release 1.2
 four-state-cases: $(RTL_SOURCES) $(SIM_CELLS) $(FOUR_STATE_BENCH) \
-                  tests/cases/fourstate/regs_state_unreset.patch
+                  tests/cases/fourstate/regs_state_unreset.patch \
+                  tests/cases/fourstate/id_metal_revision.patch
 	rm -rf $(FOUR_STATE_CASES)
 	$(call sim_fail,four_state_tb,$(FOUR_STATE_CASES)/no_div_sync.log, \
 	  $(SIM_MODELS) $(RTL_SOURCES) $(FOUR_STATE_BENCH) +skip_div_sync, \
@@ -126,6 +129,12 @@ four-state-cases: $(RTL_SOURCES) $(SIM_CELLS) $(FOUR_STATE_BENCH) \
 	$(call sim_fail,four_state_tb,$(FOUR_STATE_CASES)/state_unreset.log, \
 	  $(SIM_MODELS) $(addprefix $(FOUR_STATE_RTL)/,$(RTL_SOURCES)) $(FOUR_STATE_BENCH), \
 	  reg_ack is x)
+	mkdir -p $(FOUR_STATE_ID)
+	cp --parents $(RTL_SOURCES) $(FOUR_STATE_ID)
+	patch -s -p1 -d $(FOUR_STATE_ID) < tests/cases/fourstate/id_metal_revision.patch
+	$(call sim_fail,four_state_tb,$(FOUR_STATE_CASES)/id_metal_revision.log, \
+	  $(SIM_MODELS) $(addprefix $(FOUR_STATE_ID)/,$(RTL_SOURCES)) $(FOUR_STATE_BENCH), \
+	  $(ID_CASE_REASON))
 	@echo "four-state cases: every bad input was found"
 
 # The routed netlist from X, with its own bad stimulus. The cells carry an
