@@ -142,6 +142,24 @@ $(POST_CTS_DB).sha256: $(CTS_DB) flow/post_cts.tcl $(TIMING_SCRIPTS)
 $(POST_CTS_DB): $(POST_CTS_DB).sha256
 	$(call layout,flow/post_cts.tcl,$(FLOW_LOGS)/post_cts.log)
 
+# The register clock gates on the built trees, before routing: insertion per
+# clock and its latest sinks, each gate's enable slack in func and capture,
+# and hold into the gated registers at the fast corner
+GATE_TRIAL_REPORTS = $(FLOW_REPORTS)/gate_trial_func.rpt $(FLOW_REPORTS)/gate_trial_capture.rpt
+TRIAL_SDC_func     = $(SDC_FILE)
+TRIAL_SDC_capture  = $(CAPTURE_SDC_FILE)
+
+.PHONY: gate-trial
+gate-trial: $(GATE_TRIAL_REPORTS)
+	cat $(GATE_TRIAL_REPORTS) | grep -v '^  u_'
+
+$(FLOW_REPORTS)/gate_trial_%.rpt: export TRIAL_MODE   = $*
+$(FLOW_REPORTS)/gate_trial_%.rpt: export TRIAL_SDC    = $(TRIAL_SDC_$*)
+$(FLOW_REPORTS)/gate_trial_%.rpt: export TRIAL_REPORT = $@
+$(FLOW_REPORTS)/gate_trial_%.rpt: $(POST_CTS_DB) flow/gate_trial.tcl flow/eco_procs.tcl $(TIMING_SCRIPTS)
+	mkdir -p $(FLOW_REPORTS)
+	$(call layout,flow/gate_trial.tcl,$(FLOW_LOGS)/gate_trial_$*.log)
+
 $(GLOBAL_DB).sha256: $(POST_CTS_DB) flow/global_route.tcl $(TIMING_SCRIPTS)
 $(GLOBAL_DB): $(GLOBAL_DB).sha256
 	$(call layout,flow/global_route.tcl,$(FLOW_LOGS)/global_route.log)

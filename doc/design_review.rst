@@ -262,3 +262,75 @@ with the test or run that covers each.
        them, states that 1.2's fill margin was not measured and its
        breakdown not recorded, and gives the 2.0 base's own figures.
      - fill-4, fill-5, power-1
+
+4 Release 2.0 Power Plan
+========================
+
+The power plan of section 11 of the specification was reviewed against the
+requirements, the flow, the testbenches and the recorded runs before the
+testbench was locked. No testbench change was found to be needed. The
+findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan gated the reorder buffer's capture and write registers,
+       the latest sinks of ``clk_core`` and ``clk_mac`` (0.044 and 0.057 ns
+       inside the flow's late aims in signoff-11, latest
+       ``u_rob/write_data[3][30]`` in fill-4). A gate of about 0.2 ns puts
+       them near 2.65 ns, and about 2.72 ns with fill, past the 2.7 ns
+       window. Pulling the write registers earlier eats SRAM ``A_DIN``
+       hold, and the capture flops share the ``B_CLK`` branch.
+     - high
+     - The capture and write registers stay on free clocks. The pair and
+       read-data registers keep their gates, enabled by the read
+       pipeline's valid bits.
+     - The gate trial and the clock report of the 2.0 layout, sign-off
+       hold and setup at both corners, ``make fill-timing``
+   * - G2
+     - ``error_i/q`` and ``side_i/q`` launch into ``product[4..5]``, the
+       multiplier family of the smallest margin with fill (0.058 ns
+       grounded, fill-5). A gated launch leaf 0.06 ns later than the
+       product register's leaf fails setup on the filled layout while
+       sign-off, which reads the unfilled DEF, passes it.
+     - medium
+     - Those four registers stay on the free ``clk_core``.
+     - ``make fill-timing``, which reports that path family
+   * - G3
+     - ``sg13g2_slgcp_1`` driving 8 to 10 flops gives 0.15 to 0.17 ns of
+       clock slew at the typical corner and breaks the fanout limit of 8,
+       and the flow buffered a small unbuffered tree only behind the four
+       root cells.
+     - medium
+     - The clock-tree stage puts a buffer behind every register gate that
+       drives a flop directly. The estimate counts a buffer's power for
+       every gate.
+     - Clock-tree log, sign-off clocks and electrical checks
+   * - G4
+     - The estimate counted five banks that load on every edge (ingress
+       ``word_data``, ``wr_data``, ``wr_index``, register port
+       ``request_addr``, ``request_wdata``) with an enable that the plan did
+       not define, and 64 RTL bits that synthesis removes, about 0.6 to
+       0.85 mW too much.
+     - low
+     - Gates go only on load conditions that the RTL defines, flops are
+       counted in the synthesized netlist, and the plan's totals are
+       restated in section 11.
+     - Specification section 11, run synth-2
+   * - G5
+     - The bad RTL copies ``prediction_late`` and ``counters_unreset``
+       patch blocks that the gating rewrites, so CI would stop, and the
+       activity bind script stopped on a clock that passes a gate, so 2.0
+       could not be measured.
+     - low
+     - The patches were made again in the commit that gates the RTL, each
+       still seen to fail. The bind script counts a gated register on its
+       free clock with the gate's enable as its load.
+     - ``make bench-cases`` in CI, ``make activity activity-cases``

@@ -158,6 +158,31 @@ foreach root [concat $core_mux $mac_mux [dict values $div_gates]] {
   }
 }
 
+# Every register clock gate drives its flops through at least one buffer,
+# since the gate's own drive gives slow edges into a bank of eight and a
+# bank larger than that breaks the fanout limit.
+set register_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"] {
+  if {[get_name $cell] ni [dict values $div_gates]} {
+    lappend register_gates [get_name $cell]
+  }
+}
+set gate_buffers 0
+foreach gate $register_gates {
+  set sinks {}
+  foreach pin [load_pins [output_net $gate]] {
+    if {![regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+  if {[llength $sinks]} {
+    insert_buffer -buffer_cell $::env(GATE_BUFFER) -load_pins $sinks \
+      -buffer_name gate_buffer -net_name gate_buffered
+    incr gate_buffers
+  }
+}
+puts [format "register clock gates: %d, buffers added behind %d" [llength $register_gates] $gate_buffers]
+
 # =============================================================================
 # Delay lines
 # =============================================================================

@@ -34,7 +34,8 @@ proc net_driver {net} {
   return NULL
 }
 
-# Buffers and inverters between a flop and its root are passed through.
+# Buffers, inverters and register clock gates between a flop and its root
+# are passed through.
 proc tree_of {net roots} {
   while {1} {
     set driver [net_driver $net]
@@ -53,6 +54,11 @@ proc tree_of {net roots} {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend input [$iterm getNet]
       }
+    }
+
+    # A register clock gate passes the clock at its clock pin.
+    if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+      set input [[$inst findITerm CLK] getNet]
     }
     if {[llength $input] != 1} {
       return ""

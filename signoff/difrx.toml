@@ -88,3 +88,13 @@ reason = "held by the ingress from before its handover toggle until the acknowle
 scheme = "qualified"
 from   = ["u_regs.stream_id"]
 reason = "held by the register port for at least two clk_div4 cycles after its toggle; the ingress loads its copy on the synchronized toggle"
+
+# =============================================================================
+# Goals of release 2.0
+# =============================================================================
+
+# Power on the workload run at the typical corner: 20% below release 1.2's
+# 44.17 mW (run signoff-8)
+[[goal]]
+figure = "power_mw"
+max    = 35.0
