@@ -642,6 +642,10 @@ FILL_CORNERS  = slow_1p08V_125C fast_1p32V_m40C
 FILL_KINDS    = unfilled floating grounded
 FILL_REPORTS  = $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
                   $(foreach kind,$(FILL_KINDS),$(FILL_TIMING)/sta/$(mode)_$(corner)_$(kind).txt)))
+# The conceal multiplier's products 4 and 5 had the smallest setup margin
+# with fill in the 2.0 base, and are reported on their own.
+FILL_FAMILY_NAME    = prod45
+FILL_FAMILY_PATTERN = ^u_conceal/product\\?\[[45]\\?\]
 MAGIC        ?= magic
 MAGIC_RC      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/magic/ihp-sg13g2.magicrc
 
@@ -720,6 +724,7 @@ $(FILL_TIMING)/sta/$(1)_$(2)_$(3).txt: $(4) $(FILL_TIMING)/fill_capacitance.rpt 
 	mkdir -p $(FILL_TIMING)/sta
 	FILL_CORNER=$(2) FILL_REPORT=$$@ FILL_LIB_FILES="$(call view_libraries,$(2))" \
 	FILL_NETLIST=$(VIEW_NETLIST) FILL_SDC=constraints/$(1).sdc FILL_SPEF=$(4) \
+	FILL_FAMILY_NAME=$(FILL_FAMILY_NAME) FILL_FAMILY_PATTERN='$(FILL_FAMILY_PATTERN)' \
 	  $(VIEW_STA) scripts/fill_timing.tcl > $(FILL_TIMING)/sta/$(1)_$(2)_$(3).log 2>&1 \
 	  || { grep -v ^Warning $(FILL_TIMING)/sta/$(1)_$(2)_$(3).log | tail -20; exit 1; }
 endef

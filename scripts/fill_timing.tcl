@@ -42,4 +42,22 @@ foreach {check name} {max setup min hold} {
   set total    [total_negative_slack -$check]
   puts $channel [format "%-5s %-16s %9.4f %9.4f  %s" $name $corner $slack $total $endpoint]
 }
+
+# Setup into one register family, named by a pattern of its instances
+set family {}
+foreach pin [all_registers -data_pins] {
+  if {[regexp $::env(FILL_FAMILY_PATTERN) [get_full_name $pin]]} {
+    lappend family $pin
+  }
+}
+if {![llength $family]} {
+  error "fill_timing: no register matches $::env(FILL_FAMILY_PATTERN)"
+}
+set path [lindex [find_timing_paths -path_delay max -to $family -group_path_count 1 -sort_by_slack] 0]
+if {![llength $path]} {
+  error "fill_timing: no setup path into $::env(FILL_FAMILY_NAME) was timed"
+}
+set slack    [get_property $path slack]
+set endpoint [get_full_name [get_property $path endpoint]]
+puts $channel [format "%-5s %-16s %9.4f %9.4f  %s" $::env(FILL_FAMILY_NAME) $corner $slack 0.0 $endpoint]
 close $channel
