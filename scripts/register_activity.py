@@ -19,6 +19,10 @@ class ActivityError(Exception):
     pass
 
 
+def where(unit, name):
+    return f"{unit}/{name}" if unit else name
+
+
 def percent(part, whole):
     value = 100.0 * part / whole
     if value == 0 or value >= 1:
@@ -110,15 +114,22 @@ def banks(design, log, fates):
     expected = set()
     for instance in design["instances"]:
         for register in design["modules"][instance["module"]]:
-            key = instance["path"].replace("/", ".") + "." + register["monitor"]
+            prefix = instance["path"] + "/" if instance["path"] else ""
+            key = prefix.replace("/", ".") + register["monitor"]
             expected.add(key)
             if key not in log:
                 element = "" if register["element"] is None else f"[{register['element']}]"
-                raise ActivityError(f"{instance['path']}/{register['name']}{element}: not in the log")
+                raise ActivityError(f"{prefix}{register['name']}{element}: not in the log")
+            if register["clock"] not in instance["clocks"]:
+                raise ActivityError(f"{prefix}{register['name']}: clock net {register['clock']} "
+                                    f"has no clock in the map")
             bank = found.setdefault((instance["path"], register["name"]), {
-                "unit": instance["path"], "name": register["name"], "phrase": register["phrase"],
+                "unit": instance["path"] or design["top"], "name": register["name"],
+                "phrase": register["phrase"],
                 "clock": instance["clocks"][register["clock"]], "elements": []})
-            bank["elements"].append(dict(log[key], element=register["element"]))
+            # A gated register is counted on its gate's free clock, with the gate's enable as its load.
+            gate = prefix + register["gate"] if register.get("gate") else ""
+            bank["elements"].append(dict(log[key], element=register["element"], gate=gate))
     extra = sorted(set(log) - expected)
     if extra:
         raise ActivityError(f"{len(extra)} monitors of the log are not in the map, such as {extra[0]}")
@@ -126,7 +137,7 @@ def banks(design, log, fates):
     for (unit, name), bank in found.items():
         bits = fates.pop((unit, name), None)
         if bits is None:
-            raise ActivityError(f"{unit}/{name}: synthesis lists no such register")
+            raise ActivityError(f"{where(unit, name)}: synthesis lists no such register")
         array = bank["elements"][0]["element"] is not None
         for element in bank["elements"]:
             if array:
@@ -134,14 +145,14 @@ def banks(design, log, fates):
             else:
                 own = {key or (0,): fate for key, fate in bits.items()}
             if len(own) != element["bits"]:
-                raise ActivityError(f"{unit}/{name}: the simulator holds {element['bits']} bits, "
+                raise ActivityError(f"{where(unit, name)}: the simulator holds {element['bits']} bits, "
                                     f"synthesis {len(own)}")
             low = min(index[0] for index in own)
             element["fates"] = {index[0] - low: fate for index, fate in own.items()}
             element["low"] = low
     if fates:
         unit, name = next(iter(fates))
-        raise ActivityError(f"{unit}/{name}: a register of synthesis that the map does not hold")
+        raise ActivityError(f"{where(unit, name)}: a register of synthesis that the map does not hold")
     return list(found.values())
 
 
@@ -203,9 +214,11 @@ def main():
             first = min(element["element"] for element in bank["elements"])
             last = max(element["element"] for element in bank["elements"])
             name += f"[{count}]" if first == 0 else f"[{first}:{last}]"
+        gated = sum(element["bits"] for element in bank["elements"] if element["gate"])
         clock = per_clock.setdefault(bank["clock"], {"bits": 0, "wide": 0, "load_bits": 0.0, "change_bits": 0.0,
-                                                     "quiet": 0, "unread": 0})
+                                                     "quiet": 0, "unread": 0, "gated": 0})
         clock["bits"] += bits
+        clock["gated"] += gated
         clock["unread"] += sum(fate == ("plain", "unread") for element in bank["elements"]
                                for fate in element["fates"].values())
         clock["load_bits"] += bits * loads / total
@@ -214,7 +227,8 @@ def main():
             clock["quiet"] += bits
         if bits >= args.min_bits:
             clock["wide"] += bits
-            rows.append([bank["unit"], name, bank["clock"], bits, bank["phrase"],
+            rows.append([bank["unit"], name, bank["clock"], bits,
+                         "yes" if gated == bits else "partly" if gated else "no", bank["phrase"],
                          percent(loads, total), percent(changes, total)])
         for element in bank["elements"]:
             label = bank["name"] + ("" if element["element"] is None else f"[{element['element']}]")
@@ -222,7 +236,7 @@ def main():
             last, known = hex_bits(element["last"], element["bits"])
             still = [bit for bit in range(element["bits"]) if not toggled >> bit & 1]
             elements.append([bank["unit"], label, bank["clock"], element["bits"], element["edges"],
-                             element["loads"], element["changes"], len(still)])
+                             element["loads"], element["changes"], len(still), element["gate"]])
             element["row"] = [bank["unit"], label, element["bits"],
                               percent(element["loads"], element["edges"]),
                               percent(element["changes"], element["edges"])]
@@ -247,15 +261,17 @@ def main():
 
     with open(out / "registers.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["unit", "register", "clock", "bits", "edges", "loads", "changes", "unchanged_bits"])
+        writer.writerow(["unit", "register", "clock", "bits", "edges", "loads", "changes", "unchanged_bits",
+                         "gate"])
         writer.writerows(elements)
 
     total_bits = sum(clock["bits"] for clock in per_clock.values())
-    summary = [[name, edges[name], clock["bits"], clock["unread"], clock["wide"],
+    summary = [[name, edges[name], clock["bits"], clock["gated"], clock["unread"], clock["wide"],
                 percent(clock["load_bits"], clock["bits"]), percent(clock["change_bits"], clock["bits"]),
                 clock["quiet"]]
                for name, clock in sorted(per_clock.items())]
-    summary.append(["all", "", total_bits, sum(c["unread"] for c in per_clock.values()),
+    summary.append(["all", "", total_bits, sum(c["gated"] for c in per_clock.values()),
+                    sum(c["unread"] for c in per_clock.values()),
                     sum(c["wide"] for c in per_clock.values()),
                     percent(sum(c["load_bits"] for c in per_clock.values()), total_bits),
                     percent(sum(c["change_bits"] for c in per_clock.values()), total_bits),
@@ -263,14 +279,16 @@ def main():
 
     text = [f"Register activity of {args.run}", ""]
     text += ["The flops of each clock, with the shares of its edges on which they load and on which "
-             "they take a new value, weighted by bits, are listed below. Unread flops are those that "
-             "synthesis finds no logic reading and leaves out of the netlist.", ""]
-    text.append(table(["Clock", "Edges", "Flops", "Unread", f"In banks of {args.min_bits}+", "Load %",
+             "they take a new value, weighted by bits, are listed below. Gated flops sit behind a register "
+             "clock gate on that clock and load on the edges where the gate's enable is high. Unread flops "
+             "are those that synthesis finds no logic reading and leaves out of the netlist.", ""]
+    text.append(table(["Clock", "Edges", "Flops", "Gated", "Unread", f"In banks of {args.min_bits}+", "Load %",
                        "New value %", "Flops new on < 1 %"], summary))
     text += ["", f"Each bank of {args.min_bits} bits or more is listed below in the order of the RTL. "
              "Load % is the share of the clock's edges on which the load condition holds, and "
              "New value % the share on which the value changes. An array counts all its elements.", ""]
-    text.append(table(["Unit", "Register", "Clock", "Bits", "Load condition", "Load %", "New value %"], rows))
+    text.append(table(["Unit", "Register", "Clock", "Bits", "Gated", "Load condition", "Load %", "New value %"],
+                      rows))
     # Arrays whose elements differ by more than a tenth of the largest share
     element_rows = []
     for bank in bank_list:
