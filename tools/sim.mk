@@ -363,21 +363,67 @@ activity: $(SIM_CELLS) $(ACTIVITY_MONITOR) $(ACTIVITY_SCRIPTS) tools/register_fa
 	$(call register_tables,$(ACTIVITY_LOG),$(ACTIVITY_DIR))
 	$(call macro_tables,$(ACTIVITY_LOG),$(ACTIVITY_DIR))
 
-# A register in a generate block, and the last run's log without one
-# element of the slot times or with no edges on a write clock
-activity-cases: $(ACTIVITY_SCRIPTS) tests/cases/activity/generate_register.json \
-                tests/cases/activity/generate_register.sv tests/cases/activity/drop_slot_time.sed \
-                tests/cases/activity/stop_write_clock.sed
+# Register clock gates and generate blocks that the binds must read. The
+# gated case's bench compares each monitor's loads with the edges of the
+# register's gated clock.
+ACTIVITY_CASE_DIR = tests/cases/activity
+GATED_CASE        = $(ACTIVITY_CASES)/gated
+GATED_SOURCES     = rtl/difrx_clock_gate.sv $(ACTIVITY_CASE_DIR)/gated_register.sv
+GATED_LOG         = $(GATED_CASE)/gated.log
+
+# Bad gates and generate blocks, each a top module of bad_gates.sv, and the
+# message that must stop the binds
+gate_unconnected_reason = the enable of the register clock gate is not connected
+gate_undriven_reason    = no driver found for bank_clk\[0\], the clock of register bank\[0\]
+gate_misspelt_reason    = the enable of the register clock gate reads bank_lode
+gate_outside_reason     = the register clock gate lies outside u_capture
+generate_bounds_reason  = bounds of generate loop g_bit are not constant
+generate_overlap_reason = bank\[0\] is written in more than one block or generate pass
+ACTIVITY_BAD_CASES      = gate_unconnected gate_undriven gate_misspelt gate_outside generate_bounds \
+                          generate_overlap
+ACTIVITY_CASE_RUNS      = $(addprefix activity-case-,$(ACTIVITY_BAD_CASES))
+
+$(foreach name,$(ACTIVITY_BAD_CASES), \
+  $(if $(strip $($(name)_reason)),,$(error tools/sim.mk: activity case $(name) has no reason)))
+
+.PHONY: activity-gated $(ACTIVITY_CASE_RUNS)
+
+activity-gated: $(SIM_CELLS) $(ACTIVITY_MONITOR) $(ACTIVITY_SCRIPTS) $(GATED_SOURCES) \
+                $(ACTIVITY_CASE_DIR)/gated_register.json $(ACTIVITY_CASE_DIR)/gated_bench.sv
+	rm -rf $(GATED_CASE)
+	mkdir -p $(GATED_CASE)
+	$(call activity_binds,$(ACTIVITY_CASE_DIR)/gated_register.json,$(GATED_CASE))
+	SYNTH_TOP=gated_register SYNTH_SOURCES="$(GATED_SOURCES)" REGISTER_FATES=$(GATED_CASE)/register_fates.txt \
+	$(GATESYN) tools/register_fates.tcl > $(GATED_CASE)/register_fates.log 2>&1 \
+	  || { tail -20 $(GATED_CASE)/register_fates.log; exit 1; }
+	$(call sim_pass,gated_bench,$(GATED_LOG), \
+	  $(SIM_CELLS) $(SIM_CELL_DIR)/sg13g2_udp.v $(GATED_SOURCES) $(ACTIVITY_CASE_DIR)/gated_bench.sv \
+	  $(ACTIVITY_MONITOR) $(GATED_CASE)/activity_binds.sv, ^GATED PASS$$)
+	$(PYTHON) scripts/register_activity.py --map $(GATED_CASE)/activity_map.json --log $(GATED_LOG) \
+	  --fates $(GATED_CASE)/register_fates.txt --scope gated_bench.dut --run "gated case" --min-bits 1 \
+	  --out $(GATED_CASE)
+	grep '^GATED' $(GATED_LOG)
+	awk '/^=/ { rule++ } rule >= 4 && rule <= 6' $(GATED_CASE)/registers.rst
+
+$(ACTIVITY_CASE_RUNS): activity-case-%: $(ACTIVITY_SCRIPTS) $(ACTIVITY_CASE_DIR)/bad_gates.sv \
+                                        $(ACTIVITY_CASE_DIR)/bad_gates.json
+	rm -rf $(ACTIVITY_CASES)/$* $(ACTIVITY_CASES)/$*.log
+	mkdir -p $(ACTIVITY_CASES)/$*
+	$(call expect_failure,$(ACTIVITY_CASES)/$*.log,$($*_reason), \
+	  $(call activity_binds,$(ACTIVITY_CASE_DIR)/bad_gates.json,$(ACTIVITY_CASES)/$*) --top $*)
+	cat $(ACTIVITY_CASES)/$*.log
+
+# The last run's log without one element of the slot times or with no edges
+# on a write clock
+activity-cases: activity-gated $(ACTIVITY_CASE_RUNS) $(ACTIVITY_SCRIPTS) \
+                $(ACTIVITY_CASE_DIR)/drop_slot_time.sed $(ACTIVITY_CASE_DIR)/stop_write_clock.sed
 	test -f $(ACTIVITY_LOG) || { echo "$(ACTIVITY_LOG): run make activity first"; exit 1; }
-	rm -rf $(ACTIVITY_CASES)
-	mkdir -p $(ACTIVITY_CASES)/generate
-	$(call expect_failure,$(ACTIVITY_CASES)/generate.log,a register in a generate block is not read, \
-	  $(call activity_binds,tests/cases/activity/generate_register.json,$(ACTIVITY_CASES)/generate))
-	sed -f tests/cases/activity/drop_slot_time.sed $(ACTIVITY_LOG) > $(ACTIVITY_CASES)/no_slot_time.log
+	rm -rf $(ACTIVITY_CASES)/registers $(ACTIVITY_CASES)/macros
+	sed -f $(ACTIVITY_CASE_DIR)/drop_slot_time.sed $(ACTIVITY_LOG) > $(ACTIVITY_CASES)/no_slot_time.log
 	$(call expect_failure,$(ACTIVITY_CASES)/registers.log,slot_linear\[3\]: not in the log, \
 	  $(call register_tables,$(ACTIVITY_CASES)/no_slot_time.log,$(ACTIVITY_CASES)/registers))
-	sed -E -f tests/cases/activity/stop_write_clock.sed $(ACTIVITY_LOG) > $(ACTIVITY_CASES)/write_stopped.log
+	sed -E -f $(ACTIVITY_CASE_DIR)/stop_write_clock.sed $(ACTIVITY_LOG) > $(ACTIVITY_CASES)/write_stopped.log
 	$(call expect_failure,$(ACTIVITY_CASES)/macros.log,has no edges, \
 	  $(call macro_tables,$(ACTIVITY_CASES)/write_stopped.log,$(ACTIVITY_CASES)/macros))
-	@cat $(ACTIVITY_CASES)/generate.log $(ACTIVITY_CASES)/registers.log $(ACTIVITY_CASES)/macros.log
-	@echo "activity cases: every bad input was stopped for its own reason"
+	@cat $(ACTIVITY_CASES)/registers.log $(ACTIVITY_CASES)/macros.log
+	@echo "activity cases: the gated case was read and every bad input was stopped for its own reason"
