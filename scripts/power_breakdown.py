@@ -12,7 +12,11 @@ import re
 import sys
 import textwrap
 
+from gating_estimate import (CHANGE_NAMES, EstimateError, enable_shares, gate_unit, plan_change,
+                             read_registers)
+
 TOLERANCE = 0.01
+ESTIMATE_TOLERANCE = 0.25
 SLACK_TOLERANCE_NS = 0.01
 
 REPAIR_KINDS = [
@@ -33,6 +37,7 @@ COLUMNS = {
     "repair": "repair",
     "clock buffer": "clock buf",
     "clock gate": "clock gate",
+    "clock register gate": "reg gate",
     "clock mux": "clock mux",
     "sram": "SRAM",
     "spare": "spare",
@@ -44,7 +49,8 @@ COLUMNS = {
 CLASS_NOTE = (
     "Classes: flops are the registers. Clock buf, gate and mux are the cells that drive "
     "a clock net: tree buffers and delay cells, the divider clock gates, the root clock "
-    "multiplexers, and the scan_clk buffers, which carry no clock in func. Repair is the "
+    "multiplexers, and the scan_clk buffers, which carry no clock in func. Reg gate is the "
+    "register clock gates, which pass their own clock to a bank of flops. Repair is the "
     "buffers that timing and design repair inserted (rebuffer, split, fanout, load_slew, "
     "max_length, max_cap, wire, hold) and the port buffers (input, output, scan_in/out and "
     "port buffers). Spare cells (spare_*), tie cells, fill and antenna diodes stand apart. "
@@ -157,7 +163,7 @@ def read_timing(path):
 
 def read_clock_pins(path):
     facts = {"total": None, "pins": None, "srams": collections.defaultdict(dict),
-             "registers": {}}
+             "registers": {}, "gates": {}}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
@@ -168,6 +174,8 @@ def read_clock_pins(path):
                     facts["pins"] = (int(fields[1]), int(fields[2]))
                 elif fields[0] == "sram" and len(fields) == 6:
                     facts["srams"][plain(fields[1])][fields[3]] = float(fields[4])
+                elif fields[0] == "gate" and len(fields) == 4:
+                    facts["gates"][plain(fields[1])] = (float(fields[2]), float(fields[3]))
                 elif fields[0] == "register" and len(fields) == 6:
                     facts["registers"][plain(fields[1])] = {
                         "internal": float(fields[3]), "total": float(fields[4]),
@@ -299,7 +307,11 @@ def classify(instances, timing, macros, scan_tree):
             kind = "tie"
         elif any(pin["clocks"] for pin in outputs) or name in scan_tree["cells"]:
             kind = "clock"
-            if any(pin["role"] == "clock" for pin in inputs):
+            clock_inputs = {clock for pin in inputs if pin["role"] == "clock" for clock in pin["clocks"]}
+            clock_outputs = {clock for pin in outputs for clock in pin["clocks"]}
+            if clock_inputs and clock_outputs <= clock_inputs:
+                subclass = "register gate"
+            elif any(pin["role"] == "clock" for pin in inputs):
                 subclass = "gate"
             elif "mux" in power["cell"]:
                 subclass = "mux"
@@ -517,7 +529,32 @@ def repair_table(args, instances, rows):
                 ["kind", "cells", "mW"], table)
 
 
-def clock_tree_table(args, instances, rows, domains, timing, clock_pins, scan_tree):
+def gate_banks(rows, timing):
+    """Flops and clock buffers behind each register clock gate."""
+    loads = collections.defaultdict(list)
+    for instance, pins in timing["pins"].items():
+        for pin in pins:
+            if pin["direction"] == "input":
+                loads[pin["net"]].append((instance, pin))
+    banks = {}
+    for gate in sorted(name for name, row in rows.items() if row["subclass"] == "register gate"):
+        bank = {"flops": [], "buffers": [], "others": []}
+        waiting = [pin["net"] for pin in timing["pins"][gate] if pin["direction"] == "output"]
+        while waiting:
+            for instance, pin in loads[waiting.pop()]:
+                if pin["role"] == "register_clock" and timing["cells"][instance]["kind"] == "register":
+                    bank["flops"].append(instance)
+                elif rows[instance]["class"] == "clock" and rows[instance]["subclass"] == "buffer":
+                    bank["buffers"].append(instance)
+                    waiting += [output["net"] for output in timing["pins"][instance]
+                                if output["direction"] == "output"]
+                else:
+                    bank["others"].append(f"{instance}/{pin['pin']}")
+        banks[gate] = bank
+    return banks
+
+
+def clock_tree_table(args, instances, rows, domains, timing, clock_pins, scan_tree, banks):
     trees = args.clocks + [args.scan_clock]
     nets = collections.defaultdict(set)
     for port in timing["ports"].values():
@@ -546,60 +583,244 @@ def clock_tree_table(args, instances, rows, domains, timing, clock_pins, scan_tr
                         other_sinks[clock] += 1
     other_sinks[args.scan_clock] += len(scan_tree["sinks"])
 
+    behind = {buffer for bank in banks.values() for buffer in bank["buffers"]}
     table = []
     totals = collections.Counter()
     for tree in trees:
         members = [name for name, row in rows.items() if row["class"] == "clock" and domains[name] == tree]
-        buffers = [name for name in members if rows[name]["subclass"] == "buffer"]
-        roots = [name for name in members if rows[name]["subclass"] != "buffer"]
-        values = {
-            "buffers": len(buffers),
-            "buffer_w": sum(instances[name]["total"] for name in buffers),
-            "roots": len(roots),
-            "root_w": sum(instances[name]["total"] for name in roots),
-            "nets": len(nets[tree]),
-            "wire_pf": sum(capacitance[net] for net in nets[tree]),
-            "flops": flops[tree],
-            "other": other_sinks[tree],
-            "pin_w": sum(value["clock_pin"] for name, value in clock_pins["registers"].items()
-                         if domains[name] == tree),
-        }
+        parts = collections.defaultdict(list)
+        for name in members:
+            subclass = rows[name]["subclass"]
+            if subclass == "buffer":
+                parts["gated" if name in behind else "trunk"].append(name)
+            else:
+                parts["gates" if subclass == "register gate" else "roots"].append(name)
+        values = {"nets": len(nets[tree]), "wire_pf": sum(capacitance[net] for net in nets[tree]),
+                  "flops": flops[tree], "other": other_sinks[tree],
+                  "pin_w": sum(value["clock_pin"] for name, value in clock_pins["registers"].items()
+                               if domains[name] == tree)}
+        for part in ("trunk", "gates", "gated", "roots"):
+            values[part] = len(parts[part])
+            values[f"{part}_w"] = sum(instances[name]["total"] for name in parts[part])
         totals.update(values)
         table.append(tree_row(tree, values))
     table.append(tree_row("total", totals))
+    clock_cells = sum(power["total"] for name, power in instances.items() if rows[name]["class"] == "clock")
+    check_sum("clock tree table against the clock cells",
+              milliwatts(sum(totals[f"{part}_w"] for part in ("trunk", "gates", "gated", "roots"))),
+              milliwatts(clock_cells))
     covered, pins = clock_pins["pins"]
     write_table(args, "clock_trees.txt", "clock trees in func mode",
-                ["Buffers are the tree's buffers, inverters and delay cells. Gates and muxes are "
-                 "the divider clock gates, counted with the clock that they make, and the root "
-                 "clock multiplexers, which sit on the clk_core and clk_mac trees and select "
+                ["Trunk buffers are the tree's buffers, inverters and delay cells ahead of the "
+                 "register clock gates, or on branches without one. Gated buffers are those "
+                 "behind a register gate. Dividers and muxes are the divider clock gates, counted "
+                 "with the clock that they make, and the root clock multiplexers, which sit on "
+                 "the clk_core and clk_mac trees and select "
                  f"{args.scan_clock} in test. The {args.scan_clock} row holds the buffers from its "
-                 "port to the multiplexer inputs, which are its sinks. Buffer, gate and mux power "
-                 "is the cells' whole power in instances.tsv, so it holds the switching power of "
+                 "port to the multiplexer inputs, which are its sinks. The power of every clock "
+                 "cell is its whole power in instances.tsv, so it holds the switching power of "
                  "the tree's wires and of the sinks' pin capacitance.",
                  "Wire capacitance is the total (ground and coupling) of the tree's nets, from the "
                  "port to the sink pins, in the typical corner's parasitics "
                  f"({os.path.basename(args.spef)}).",
                  "Flop sinks are the flops' clock pins, spare flops in use included. Other sinks "
-                 "are SRAM clock pins, divider gate inputs and multiplexer inputs.",
+                 "are SRAM clock pins, divider and register gate inputs and multiplexer inputs.",
                  "Flop clock-pin power is what remains of the flops' internal power when every "
                  "other pin of each flop is held still at its own duty (open timer, on the run's "
                  f"netlist, parasitics and activity, {covered} of {pins} pins annotated). It "
                  "belongs to the flops of the other tables, not to the clock cells."],
-                ["tree", "buffers", "buffer mW", "gates/muxes", "gate/mux mW", "nets", "wire pF",
+                ["tree", "trunk buffers", "trunk mW", "register gates", "gate mW", "gated buffers",
+                 "gated buffer mW", "dividers/muxes", "divider/mux mW", "nets", "wire pF",
                  "flop sinks", "other sinks", "flop clock-pin mW", "total mW"], table)
 
     roots = [[name, instances[name]["cell"], rows[name]["subclass"], domains[name],
               mw(instances[name]["total"])]
              for name in sorted(rows) if rows[name]["class"] == "clock"
-             and rows[name]["subclass"] != "buffer"]
+             and rows[name]["subclass"] not in ("buffer", "register gate")]
     write_table(args, "clock_roots.txt", "divider gates and root clock multiplexers, mW", [],
                 ["instance", "cell", "kind", "clock", "mW"], roots)
 
 
 def tree_row(tree, values):
-    return [tree, values["buffers"], mw(values["buffer_w"]), values["roots"], mw(values["root_w"]),
-            values["nets"], f"{values['wire_pf']:.3f}", values["flops"], values["other"],
-            mw(values["pin_w"]), mw(values["buffer_w"] + values["root_w"] + values["pin_w"])]
+    cells = [values[part] for part in ("trunk", "gates", "gated", "roots")]
+    power = [values[f"{part}_w"] for part in ("trunk", "gates", "gated", "roots")]
+    return ([tree] + [item for count, watts in zip(cells, power) for item in (count, mw(watts))]
+            + [values["nets"], f"{values['wire_pf']:.3f}", values["flops"], values["other"],
+               mw(values["pin_w"]), mw(sum(power) + values["pin_w"])])
+
+
+def register_label(flop):
+    return re.sub(r"\[\d+\]$", "", flop.split("$", 1)[0].rsplit("/", 1)[-1])
+
+
+def bank_table(args, instances, domains, clock_pins, banks, enables, gated):
+    table = []
+    totals = collections.Counter()
+    for gate, bank in sorted(banks.items(), key=lambda item: natural(item[0])):
+        pins = clock_pins["gates"].get(gate)
+        passed = f"{100.0 * pins[1] / pins[0]:.3f}" if pins and pins[0] else "-"
+        enable = f"{100.0 * enables[gate]:.3f}" if gate in enables else "-"
+        values = {"flops": len(bank["flops"]), "gate_w": instances[gate]["total"],
+                  "buffers": len(bank["buffers"]),
+                  "buffer_w": sum(instances[name]["total"] for name in bank["buffers"]),
+                  "pin_w": sum(clock_pins["registers"][name]["clock_pin"] for name in bank["flops"])}
+        totals.update(values)
+        labels = list(dict.fromkeys(register_label(flop) for flop in bank["flops"]))
+        table.append([gate_unit(gate), gate, domains[gate], values["flops"], enable, passed,
+                      mw(values["gate_w"]), values["buffers"], mw(values["buffer_w"]),
+                      mw(values["pin_w"]), mw(values["gate_w"] + values["buffer_w"] + values["pin_w"]),
+                      " ".join(labels[:4]) + (f" +{len(labels) - 4}" if len(labels) > 4 else "")])
+    table.append(["total", "", "", totals["flops"], "", "", mw(totals["gate_w"]), totals["buffers"],
+                  mw(totals["buffer_w"]), mw(totals["pin_w"]),
+                  mw(totals["gate_w"] + totals["buffer_w"] + totals["pin_w"]), ""])
+    if not args.registers:
+        source = "No activity was given, so the enable column is empty."
+    elif gated:
+        source = ("The enable share is that of the workload's activity on the RTL, in which a gated "
+                  "register is counted on its free clock with the gate's enable as its load (the "
+                  "largest share of the registers behind the gate).")
+    else:
+        source = ("The activity holds no register gates, so the enable share is the largest load "
+                  "share of the registers behind the gate, or their share of new values where "
+                  "they load on every edge.")
+    write_table(args, "gated_banks.txt", "register clock gates and their banks, mW",
+                ["Each register clock gate with the flops whose clock pin it reaches through clock "
+                 "buffers alone. " + source + " Passed is the toggle rate at the gate's output over "
+                 "that at its clock input in sign-off's own activity, so the share of the edges "
+                 "that reached the flops in the power check.",
+                 "Gate and buffer power is the cells' whole power in instances.tsv, clock-pin power "
+                 "that of the clock tree table."],
+                ["unit", "gate", "clock", "flops", "enable %", "passed %", "gate mW", "buffers",
+                 "buffer mW", "clock-pin mW", "total mW", "registers"], table,
+                ["<", "<", "<", ">", ">", ">", ">", ">", ">", ">", ">", "<"])
+
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def read_estimate(path):
+    header = ["gate", "unit", "change", "clock", "flops", "share", "source", "low_mw", "high_mw",
+              "registers"]
+    gates = {}
+    with open(path) as stream:
+        if stream.readline().rstrip("\n").split("\t") != header:
+            raise InputError(f"{path}:1: header is not {' '.join(header)}")
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                gates[fields[0]] = {"low": float(fields[7]), "high": float(fields[8]),
+                                    "flops": int(fields[4])}
+            except (IndexError, ValueError):
+                raise InputError(f"{path}:{number}: cannot read: {line.strip()[:80]}")
+    return gates
+
+
+def base_flop_power(args):
+    """Clock-pin and leaf-buffer power of every flop of the base's run, by
+    its RTL name. A leaf buffer's power is shared among the loads of its net."""
+    timing = read_timing(os.path.join(args.base_tables, "timing.tsv"))
+    clock_pins = read_clock_pins(os.path.join(args.base_tables, "clock_pins.tsv"))
+    instances = read_instances(os.path.join(args.base_run_dir, "power", "instances.tsv"))
+    drivers = {}
+    loads = collections.Counter()
+    for instance, pins in timing["pins"].items():
+        for pin in pins:
+            if pin["direction"] == "output":
+                drivers[pin["net"]] = instance
+            else:
+                loads[pin["net"]] += 1
+    flops = {}
+    for name, value in clock_pins["registers"].items():
+        leaf = 0.0
+        for pin in timing["pins"].get(name, []):
+            driver = drivers.get(pin["net"]) if pin["role"] == "register_clock" else None
+            if driver and timing["cells"][driver]["kind"] in ("buffer", "inverter"):
+                leaf = instances[driver]["total"] / loads[pin["net"]]
+        flops[name.split("$", 1)[0]] = (value["clock_pin"], leaf)
+    return flops
+
+
+def savings_table(args, instances, clock_pins, banks, estimate):
+    by_change = collections.defaultdict(list)
+    for gate in banks:
+        by_change[plan_change(gate_unit(gate))].append(gate)
+    if estimate is not None and set(estimate) != set(banks):
+        extra = sorted(set(estimate) ^ set(banks))
+        raise InputError(f"the estimate and the layout differ in {len(extra)} register gates, "
+                         f"e.g. {extra[0]}")
+
+    unmatched = 0
+    base = {}
+    if banks:
+        if os.path.realpath(args.base_run_dir) == os.path.realpath(args.run_dir):
+            raise InputError("the layout has register clock gates and the base is its own run; "
+                             "name the base's tables and sign-off output")
+        base = base_flop_power(args)
+
+    table = []
+    totals = collections.Counter()
+    for change in list(CHANGE_NAMES) + ([None] if None in by_change else []):
+        values = collections.Counter()
+        for gate in by_change.get(change, []):
+            bank = banks[gate]
+            values["gates"] += 1
+            values["flops"] += len(bank["flops"])
+            for flop in bank["flops"]:
+                pin, leaf = base.get(flop.split("$", 1)[0], (0.0, 0.0))
+                unmatched += flop.split("$", 1)[0] not in base
+                values["base_w"] += pin + leaf
+                values["new_w"] += clock_pins["registers"][flop]["clock_pin"]
+            values["new_w"] += instances[gate]["total"]
+            values["new_w"] += sum(instances[name]["total"] for name in bank["buffers"])
+            if estimate is not None:
+                values["low"] += estimate[gate]["low"]
+                values["high"] += estimate[gate]["high"]
+        totals.update(values)
+        table.append(saving_row(str(change or "none"), CHANGE_NAMES.get(change, "outside the plan"),
+                                values, estimate is not None))
+    table.append(saving_row("total", "", totals, estimate is not None))
+
+    gate_power = sum(instances[gate]["total"] + sum(instances[name]["total"] for name in bank["buffers"])
+                     for gate, bank in banks.items())
+    pin_power = sum(clock_pins["registers"][flop]["clock_pin"] for bank in banks.values()
+                    for flop in bank["flops"])
+    check_sum("savings table against the gated banks", milliwatts(totals["new_w"]),
+              milliwatts(gate_power + pin_power))
+    notes = ["Each plan change with the register clock gates of its units (1 the playout but "
+             "its sample FIFO, 2 the FIFO's entries, 3 the reorder buffer, 4 the predictor, 5 the "
+             "ingress, 6 the resampler, register port and loop). Base is the power of the gated "
+             "flops' clock pins and of their leaf buffers in the base's run, each leaf buffer "
+             "shared among the loads of its net, with flops matched by RTL name. Gated is this "
+             "run's power of the same flops' clock pins, their gates and the buffers behind the "
+             "gates. The measured saving is base less gated."]
+    if estimate is not None:
+        notes.append("Low and high are the estimate of make power-plan-gates for the same gates. "
+                     "The high figure counts the leaf buffers as the measured saving does, so the "
+                     "difference is taken to it, and a difference over "
+                     f"{ESTIMATE_TOLERANCE:.0%} of it is flagged.")
+    else:
+        notes.append("No estimate was given (make power-plan-gates writes it).")
+    if not banks:
+        notes.append("The layout holds no register clock gate.")
+    if unmatched:
+        notes.append(f"{unmatched} gated flops have no flop of the same name in the base and "
+                     "count as 0 there.")
+    write_table(args, "savings.txt", "register clock-gate savings by plan change, mW", notes,
+                ["change", "units", "gates", "flops", "base mW", "gated mW", "saving mW", "low",
+                 "high", "difference", "flag"], table,
+                ["<", "<", ">", ">", ">", ">", ">", ">", ">", ">", "<"])
+
+
+def saving_row(change, units, values, estimated):
+    saving = values["base_w"] - values["new_w"]
+    row = [change, units, values["gates"], values["flops"], mw(values["base_w"]), mw(values["new_w"]),
+           mw(saving)]
+    if not estimated:
+        return row + ["-", "-", "-", ""]
+    difference = milliwatts(saving) - values["high"]
+    flag = "over 1/4" if abs(difference) > ESTIMATE_TOLERANCE * abs(values["high"]) else ""
+    return row + [f"{values['low']:.4f}", f"{values['high']:.4f}", f"{difference:.4f}", flag]
 
 
 def sizing_table(args, instances, rows, timing, worst, signoff_worst):
@@ -767,9 +988,29 @@ def run(args):
 
     unit_domain_table(args, instances, units, shares)
     repair_table(args, instances, rows)
-    clock_tree_table(args, instances, rows, domains, timing, clock_pins, scan_tree)
+    banks = gate_banks(rows, timing)
+    for gate, bank in banks.items():
+        if not bank["flops"]:
+            raise InputError(f"register clock gate {gate} reaches no flop"
+                             + (f", only {bank['others'][0]}" if bank["others"] else ""))
+    clock_tree_table(args, instances, rows, domains, timing, clock_pins, scan_tree, banks)
     sizing_table(args, instances, rows, timing, timing["worst"], figures[slack_figure])
     sram_table(args, instances, rows, clock_pins, sram_sides)
+
+    enables = {}
+    gated = False
+    if args.registers and banks:
+        gates = [{"name": gate, "flops": bank["flops"], "clock": domains[gate]}
+                 for gate, bank in banks.items()]
+        try:
+            registers, gated = read_registers(args.registers)
+            enable_shares(gates, registers, gated, args.registers)
+        except EstimateError as error:
+            raise InputError(str(error))
+        enables = {gate["name"]: gate["share"] for gate in gates}
+    bank_table(args, instances, domains, clock_pins, banks, enables, args.registers and gated)
+    savings_table(args, instances, clock_pins, banks,
+                  read_estimate(args.estimate) if args.estimate else None)
 
 
 def main():
@@ -787,6 +1028,10 @@ def main():
     parser.add_argument("--scan-clock", default="scan_clk")
     parser.add_argument("--slack-corner", default="func_slow_1p08V_125C")
     parser.add_argument("--slack-margin", type=float, default=1.0)
+    parser.add_argument("--base-tables", required=True)
+    parser.add_argument("--base-run-dir", required=True)
+    parser.add_argument("--registers")
+    parser.add_argument("--estimate")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     try:

@@ -111,6 +111,31 @@ if {$sram_count == 0} {
 }
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+
+# Toggle rates at each gate's clock input and output, whose ratio is the
+# share of the clock's edges that the gate passes on the workload
+set gate_cell $::env(POWER_GATE_CELL)
+foreach instance [sta::network_leaf_instances] {
+  if {[get_property $instance ref_name] ne $gate_cell} continue
+  set rates {}
+  foreach pin [get_pins -of_objects $instance] {
+    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+    set rate [lindex [get_property $pin activity] 0]
+    if {[get_property $pin direction] eq "output"} {
+      dict set rates output $rate
+    } elseif {[get_property [$pin liberty_port] is_clock]} {
+      dict set rates clock $rate
+    }
+  }
+  if {[dict size $rates] != 2} {
+    error "[plain $instance] has no connected clock input or output"
+  }
+  puts $output [join [list gate [plain $instance] [dict get $rates clock] [dict get $rates output]] \t]
+}
+
+# =============================================================================
 # Flop clock pins
 # =============================================================================
 
