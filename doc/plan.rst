@@ -816,8 +816,9 @@ is held off by a gate. The four-state testbench reads the divided clocks.
 The sign-off bench reads no internal name.
 
 The names that the testbenches read inside ``difrx`` are listed below.
-Release 2.0 keeps each of them with its function, and places every new clock
-gate between ``u_clkrst`` and the unit that it clocks.
+Release 2.0 keeps each of them with its function. Its register clock gates
+sit inside the units, behind each unit's clock input, so the probed clocks
+stay free-running.
 
 .. table::
 
@@ -866,9 +867,10 @@ message, and CI runs the coverage check from the freeze on.
 
 Release 2.0 keeps the function, footprint and targets of the 2.0 base and
 draws less power on the same workload, the sign-off command's workload run
-at the typical corner. Its aim is at least 10% below release 1.2, which drew
-44.17 mW (run signoff-8), so at most 39.7 mW. The 2.0 base draws 43.79 mW
-(run signoff-11). The release job sets its own target from this plan.
+at the typical corner. Its goal is 35.0 mW or less, 20% below release 1.2,
+which drew 44.17 mW (run signoff-8), and sign-off judges it
+(signoff/difrx.toml). A release at more than 39.7 mW, 10% below 1.2, would
+not be worth new masks. The 2.0 base draws 43.79 mW (run signoff-11).
 
 11.1 Where the power goes
 -------------------------
@@ -974,7 +976,154 @@ divider counter), banks under 8 bits, the logic and repair buffers
 (5.7 mW) and the coefficient SRAM (1.26 mW), which the resampler reads on
 every cycle while it runs.
 
-11.3 Risks to the targets
+11.3 Corrections of the review
+------------------------------
+
+The plan of section 11.2 was reviewed before the testbench was locked
+(design review, section 4), and five findings changed it.
+
+* The reorder buffer's capture and write registers are the latest sinks of
+  ``clk_core`` and ``clk_mac`` in the base, and a gate would push them past
+  the late aims. They stay on free clocks (G1). The pair and read-data
+  registers are gated, on the read pipeline's valid bits.
+* ``error_i/q`` and ``side_i/q`` launch into the predictor's products 4
+  and 5, whose margin with fill was the smallest of the base. They stay on
+  the free clock, and so do the operands ``factor_i/q`` and
+  ``sample_i/q`` of products 0 to 3 for the same reason (G2).
+* Every register gate drives its bank through at least one clock buffer,
+  which the estimate counts (G3).
+* Gates go only on load conditions that the RTL defines, and the flops are
+  counted in the synthesized netlist (G4). The ingress ``word_data``,
+  ``wr_data`` and ``wr_index`` and the register port's ``request_addr``
+  and ``request_wdata`` load on every edge and stay free.
+* The bad RTL copies that patch gated blocks and the activity bind script
+  follow the gated RTL (G5).
+
+Each gate's enable is its bank's load condition, or'ed with the bank's
+reset while that is asserted. The flops then take the reset on clock
+edges as they did before, which a simulation from a random state needs.
+The estimate of ``make power-plan-gates`` on the synthesized netlist of
+run synth-2, with the activity and per-sink figures of power-1, is listed
+below by change. The low figure counts the flops' clock pins less the
+power of each gate and of one ``sg13g2_buf_2`` behind it, the high figure
+adds the leaf buffers.
+
+.. table::
+
+   ======  ==================================  =====  ======  ===========
+   Change  Banks                               Gates  Flops   Saving (mW)
+   ======  ==================================  =====  ======  ===========
+   1       playout registers                   44     2,078   8.50 to
+                                                              11.38
+   2       sample FIFO entries                 16     528     2.09 to 2.82
+   3       reorder buffer, pair and read data  5      160     0.60 to 0.82
+   4       predictor                           9      595     2.03 to 2.71
+   5       ingress                             8      223     0.93 to 1.31
+   6       resampler, register port, loop      16     788     0.91 to 1.22
+   total                                       98     4,372   15.06 to
+                                                              20.25
+   ======  ==================================  =====  ======  ===========
+
+Against the plan's 154 gates on 4,842 flops and 17.8 to 23.8 mW, most of
+the difference is change 3, which keeps 5 of its 21 gates. The estimate
+leaves out the hold multiplexers that the gated banks no longer need,
+which took 9,476 cells out of synthesis (run synth-2), and expects release
+2.0 at about 24 to 29 mW.
+
+11.4 Register clock gates
+-------------------------
+
+Every register gate of release 2.0 is listed below. Each is an instance of
+``difrx_clock_gate`` (cell ``sg13g2_slgcp_1``) with its test enable on
+``scan_en``, placed by the RTL between its unit's clock input and the
+bank. Flops are counted in the synthesized netlist, and the saving is the
+estimate of section 11.3 for each gate. The enable's reset term is left
+out of the table. Rows with a count in brackets stand for that many gates,
+one for each element.
+
+.. table::
+
+   ===========  ========================================  ========  =====  ======================================  =======================  ============
+   Unit         Bank                                      Clock     Flops  Enable                                  Enable from              Saving (mW)
+   ===========  ========================================  ========  =====  ======================================  =======================  ============
+   u_playout    ``packet_slot``, ``packet_tsi``,          clk_core  76     ``packet_start``                        ``packet_stage``,        0.32-0.43
+                ``packet_tsf``                                                                                     ``pair_stage``, link
+                                                                                                                   synchronizer
+   u_playout    ``packet_seq``, ``packet_seq_delta``,     clk_core  60     ``packet_stage[0]``                     ``packet_stage``         0.25-0.33
+                ``packet_seconds``,
+                ``packet_tsf_delta``
+   u_playout    ``packet_delta``, ``packet_expected``     clk_core  77     ``packet_stage[1]``                     ``packet_stage``         0.32-0.43
+   u_playout    ``packet_error``, ``packet_linear``       clk_core  108    ``packet_stage[2]``                     ``packet_stage``         0.46-0.61
+   u_playout    ``current_seq``                           clk_core  8      ``first_accept``, ``play_now``,         ``play_state``,          0.02-0.03
+                                                                           ``conceal_now``                         ``packet_stage``
+   u_playout    ``last_seq``, ``last_tsi``,               clk_core  144    ``packet_accept``                       ``packet_stage``,        0.62-0.82
+                ``last_tsf``, ``last_linear``                                                                      ``play_state``
+   u_playout    ``arrival_time``                          clk_core  32     ``first_accept``                        ``packet_stage``,        0.13-0.17
+                                                                                                                   ``play_state``
+   u_playout    ``slot_linear[k]`` (16)                   clk_core  64     ``packet_accept`` and                   ``packet_stage``,        0.27-0.36
+                                                                    each   ``packet_slot`` = k                     ``packet_slot``          each
+   u_playout    ``decided_linear``                        clk_core  64     ``start_now``, ``play_now``,            ``play_state``,          0.27-0.36
+                                                                           ``conceal_now``                         ``source``
+   u_playout    ``issue_left``                            clk_core  9      the same, or ``issue_taken``            ``play_state``,          0.02-0.03
+                                                                                                                   ``source``
+   u_playout    ``read_count``                            clk_core  9      ``start_now``, ``play_now`` or          ``play_state``,          0.02-0.03
+                                                                           ``read_request``, not ``stop_now``      ``read_count``
+   u_playout    ``rd_index``, ``rd_slot``                 clk_core  12     ``read_request`` alone                  ``read_count``,          0.03-0.05
+                                                                                                                   ``read_pending``
+   u_playout    ``sample_data``                           clk_core  32     ``rd_valid`` with ``read_pending``      ``u_rob.rd_valid``       0.11-0.15
+   u_playout    ``push_index``                            clk_core  9      ``start_now`` or ``push_en``            ``issue_taken``,         0.02-0.03
+                                                                                                                   ``predict_valid``
+   u_playout    ``push_linear``                           clk_core  64     ``start_now``, or ``push_en`` at the    ``push_index``           0.27-0.36
+                                                                           slot's last sample
+   u_playout    ``pair_offset``, ``pair_phase``           clk_core  40     ``pair_start``                          ``packet_stage``         0.16-0.22
+   u_playout    ``pair_step``, ``pair_partial``           clk_core  51     ``pair_stage[0]``                       ``pair_stage``           0.21-0.28
+   u_playout    ``pair_fraction``                         clk_core  17     ``pair_stage[1]``                       ``pair_stage``           0.06-0.08
+   u_playout    ``pair_sum``                              clk_core  65     ``pair_start``, ``pair_stage[4:1]``     ``pair_stage``           0.27-0.36
+   u_playout    ``pair_error``, ``pair_toggle``           clk_core  33     ``pair_stage[5]``                       ``pair_stage``           0.13-0.18
+   u_playout    ``counter[k]`` (9)                        clk_core  16     ``count_event[k]``, below saturation    ``count_event``,         0.06-0.08
+                                                                    each                                           ``counter``              each
+   u_playout    ``entry[k]`` of the sample FIFO (16)      clk_core  33     ``wr_en`` and write pointer = k         ``push_en``, ``wr_ptr``  0.13-0.18
+                                                                    each                                                                    each
+   u_rob        ``pair_data[p]`` (4)                      clk_core  32     ``capture_valid`` and                   ``capture_valid``,       0.12-0.17
+                                                                    each   ``capture_macro[2:1]`` = p              ``capture_macro``        each
+   u_rob        ``rd_data``                               clk_core  32     ``pair_valid``                          ``pair_valid``           0.11-0.15
+   u_conceal    ``new_sample``, ``new_real``              clk_core  33     ``take``                                ``stage``,               0.12-0.16
+                                                                                                                   ``issue_valid``
+   u_conceal    ``history[1..5]``                         clk_core  160    ``stage[2]``                            ``stage``                0.61-0.81
+   u_conceal    ``acc_i``, ``acc_q``                      clk_core  70     ``stage[2,3,5,6]``                      ``stage``                0.15-0.21
+   u_conceal    ``update_real``, ``update_imag``          clk_core  50     ``stage[4,7]``                          ``stage``                0.16-0.21
+   u_conceal    ``update_side``                           clk_core  25     ``stage[4..7]``                         ``stage``                0.05-0.07
+   u_conceal    weights written in stage 5                clk_core  72     ``stage[5]``                            ``stage``                0.27-0.36
+   u_conceal    ``current_sample``, weight in stage 6     clk_core  57     ``stage[6]``                            ``stage``                0.21-0.28
+   u_conceal    ``predict_data``, weight in stage 7       clk_core  56     ``stage[7]``                            ``stage``                0.20-0.27
+   u_conceal    weights written in stage 8                clk_core  72     ``stage[8]``                            ``stage``                0.27-0.36
+   u_ingress    ``handover_slot``, ``handover_tsi``,      clk_mac   76     ``complete``                            ``word_valid``,          0.34-0.47
+                ``handover_tsf``                                                                                   ``word_index``
+   u_ingress    ``packet_tsi``                            clk_mac   32     header word 4 while checking            ``word_index``           0.14-0.19
+   u_ingress    ``packet_tsf_upper`` and its flags        clk_mac   10     header word 5 while checking            ``word_index``           0.03-0.05
+   u_ingress    ``packet_tsf_lower``                      clk_mac   32     header word 6 while checking            ``word_index``           0.14-0.19
+   u_ingress    ``stream_id_copy``                        clk_mac   32     new synchronized stream ID toggle       ``stream_id_seen``       0.14-0.19
+   u_ingress    ``word_index``                            clk_mac   9      a word that is kept                     ``word_valid``,          0.02-0.04
+                                                                                                                   ``dropping``
+   u_ingress    ``malformed_received``                    clk_mac   16     ``malformed_seen``                      ``malformed_seen``       0.06-0.09
+   u_ingress    ``malformed_sent``                        clk_mac   16     ``malformed_send``                      ``holdoff``              0.06-0.09
+   u_resampler  ``history[0..7]``                         clk_div2  257    ``start`` or ``fifo_read``              ``idle``, ``waiting``    0.41-0.54
+   u_resampler  ``phase``                                 clk_div2  30     ``start`` or ``go``                     ``idle``, ``waiting``    0.04-0.06
+   u_resampler  ``coef_rdata``                            clk_div2  32     ``read_busy``                           ``read_busy``            0.06-0.08
+   u_resampler  ``bank``, ``operand``                     clk_div2  96     the stages that address the word        ``stage``                0.01-0.02
+   u_resampler  ``acc_i``, ``acc_q``                      clk_div2  70     ``mac``                                 ``stage``                0.01
+   u_resampler  ``filter_i``, ``filter_q``                clk_div2  33     ``stage[6]``                            ``stage``                0.05-0.06
+   u_resampler  ``scaled_i``, ``scaled_q``                clk_div2  43     ``stage[7]``                            ``stage``                0.06-0.09
+   u_resampler  ``smp_data``, ``smp_fill``                clk_div2  33     ``stage[8]``                            ``stage``                0.05-0.06
+   u_regs       ``stream_id``, ``delay_us``,              clk_div4  8-33   register write to the address           ``state``,               0.01-0.05
+                ``gain``, ``loop_kp``, ``loop_ki``,                                                                ``request_addr``         each
+                ``nco_nominal`` (6)
+   u_regs       ``coef_addr``, ``coef_wdata``,            clk_div4  41     coefficient access start                ``state``                0.05-0.06
+                ``coef_we``
+   u_recovery   ``integral``                              clk_div4  32     ``integral_step``                       ``integral_step``        0.04-0.05
+   ===========  ========================================  ========  =====  ======================================  =======================  ============
+
+11.5 Risks to the targets
 -------------------------
 
 Each planned gate puts the targets below at risk, and release 2.0 must
