@@ -98,3 +98,13 @@ reason = "held by the register port for at least two clk_div4 cycles after its t
 [[goal]]
 figure = "power_mw"
 max    = 35.0
+
+# =============================================================================
+# Extra benches
+# =============================================================================
+
+# Register read-back, reset values and the loop error's grid of whole Ts
+[[extra_bench]]
+top      = "difrx_registers_tb"
+files    = ["tests/bench/difrx_registers_tb.sv"]
+plusargs = ["+test=registers", "+test=loop"]
