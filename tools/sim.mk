@@ -295,18 +295,26 @@ release_1p1_coef_patch        = tests/cases/bench/release_1p1.patch
 release_1p1_coef_arguments    = +test=coef
 release_1p1_coef_reason       = expected 0x00000012 after the register checks
 
-BENCH_CASE_NAMES = owned counters prediction adaptation word predictor_held recovery_held \
-                   id_metal_revision $(CLAMP_CASES) release_1p1_clamp release_1p1_coef
-BENCH_CASE_RUNS  = $(addprefix bench-case-,$(BENCH_CASE_NAMES))
+# LOOP_KP with bit 15 stuck at 0, run in the register bench
+REGISTER_BENCH                = tests/bench/difrx_registers_tb.sv
+loop_kp_bit15_patch           = tests/cases/bench/loop_kp_bit15.patch
+loop_kp_bit15_arguments       = +test=registers
+loop_kp_bit15_reason          = LOOP_KP reads 0x00007fff, expected 0x0000ffff after writing 0xffffffff to LOOP_KP
+
+BENCH_CASE_NAMES    = owned counters prediction adaptation word predictor_held recovery_held \
+                      id_metal_revision $(CLAMP_CASES) release_1p1_clamp release_1p1_coef
+BENCH_CASE_RUNS     = $(addprefix bench-case-,$(BENCH_CASE_NAMES))
+REGISTER_CASE_NAMES = loop_kp_bit15
+REGISTER_CASE_RUNS  = $(addprefix bench-case-,$(REGISTER_CASE_NAMES))
 
 # An empty reason would match any log, so every case must give all three.
-$(foreach name,$(BENCH_CASE_NAMES),$(foreach field,patch arguments reason, \
+$(foreach name,$(BENCH_CASE_NAMES) $(REGISTER_CASE_NAMES),$(foreach field,patch arguments reason, \
   $(if $(strip $($(name)_$(field))),,$(error tools/sim.mk: bench case $(name) has no $(field)))))
 
-.PHONY: bench-clamp $(BENCH_CASE_RUNS)
+.PHONY: bench-clamp $(BENCH_CASE_RUNS) $(REGISTER_CASE_RUNS)
 
-bench-cases: bench-clamp $(BENCH_CASE_RUNS)
-	@echo "bench cases: the clamp run passed and $(words $(BENCH_CASE_NAMES)) bad copies were stopped"
+bench-cases: bench-clamp $(BENCH_CASE_RUNS) $(REGISTER_CASE_RUNS)
+	@echo "bench cases: the clamp run passed and $(words $(BENCH_CASE_NAMES) $(REGISTER_CASE_NAMES)) bad copies were stopped"
 
 $(BENCH_CASE_RUNS): bench-case-%: $(SIM_CELLS) tb/difrx_tb.sv $(sort $(foreach name,$(BENCH_CASE_NAMES),$($(name)_patch)))
 	rm -rf $(BENCH_CASES)/$* $(BENCH_CASES)/$*.log
@@ -315,6 +323,16 @@ $(BENCH_CASE_RUNS): bench-case-%: $(SIM_CELLS) tb/difrx_tb.sv $(sort $(foreach n
 	patch -s -p1 -d $(BENCH_CASES)/$* < $($*_patch)
 	$(call bench_fail,$(BENCH_CASES)/$*.log, \
 	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/$*/,$(RTL_SOURCES)) tb/difrx_tb.sv $($*_arguments), \
+	  $($*_reason))
+
+# The register bench is a top of its own and needs no probes.
+$(REGISTER_CASE_RUNS): bench-case-%: $(SIM_CELLS) $(REGISTER_BENCH) $(foreach name,$(REGISTER_CASE_NAMES),$($(name)_patch))
+	rm -rf $(BENCH_CASES)/$* $(BENCH_CASES)/$*.log
+	mkdir -p $(BENCH_CASES)/$*
+	cp --parents $(RTL_SOURCES) $(BENCH_CASES)/$*
+	patch -s -p1 -d $(BENCH_CASES)/$* < $($*_patch)
+	$(call sim_fail,difrx_registers_tb,$(BENCH_CASES)/$*.log, \
+	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/$*/,$(RTL_SOURCES)) $(REGISTER_BENCH) $($*_arguments), \
 	  $($*_reason))
 
 # =============================================================================
