@@ -87,14 +87,16 @@ export TIE_SEPARATION   = 5
 # =============================================================================
 
 # Mean insertion delays at the slow corner that the delay lines aim at, on
-# placement estimates. These read 0.12 to 0.28 ns above the extracted
-# routes, so the aims lie that much above the latencies wanted after
-# routing. The metal fill adds up to 0.09 ns to clk_core's late sinks
-# (run fill-3), so clk_core and clk_mac aim about 2.43 ns after routing,
-# 0.08 and 0.05 ns earlier than in release 1.1. The divided clocks arrive
-# later than clk_core by the offset and stay where they were, which keeps
-# the coefficient SRAM's clock pin, served 0.22 ns ahead of its registers,
-# above 2.6 ns.
+# placement estimates. With register clock gates these read about 0.15 ns
+# above the extracted routes, against 0.12 to 0.28 ns in the base, and the
+# gated branches widen clk_core's spread to 0.16 ns. clk_core therefore
+# aims 0.14 ns lower than in the base, so that its latest sinks stay 0.1 ns
+# inside the window once the fill adds its 0.09 ns (run fill-3). The divided
+# clocks arrive later than clk_core by the offset, which keeps the
+# coefficient SRAM's clock pin, served 0.12 to 0.22 ns ahead of its
+# registers, above 2.6 ns and their latest sinks near 2.8 ns. The widest
+# pair between the clocks, from a gated sample FIFO entry to the gated
+# resampler history, then differs by about 0.07 ns more than the offset.
 export CTS_CLUSTER_SIZE      = 8
 export CTS_MAX_SKEW          = 0.30
 export CLOCK_ROOT_DEPTH      = 20
@@ -102,14 +104,18 @@ export CLOCK_PORT_BUFFER     = sg13g2_buf_4
 export SCAN_CLOCK_BUFFER     = sg13g2_buf_8
 export CLOCK_GATE_CELL       = sg13g2_slgcp_1
 export GATE_BUFFER           = sg13g2_buf_2
-export CLOCK_CORE_LATENCY    = 2.67
+export CLOCK_CORE_LATENCY    = 2.53
 export CLOCK_MAC_LATENCY     = 2.55
-export CLOCK_DIVIDED_OFFSET  = 0.39
+export CLOCK_DIVIDED_OFFSET  = 0.36
 
 # Delay cells for the lines, longest first, each with its delay in ns
 export CLOCK_DELAY_CELLS     = sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.45 \
                                sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.15 \
                                sg13g2_buf_1 0.08
+
+# Masters that the cells of each line may take to trim it to its aim
+export CLOCK_TRIM_CELLS      = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
+                               sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # =============================================================================
 # Timing repair
@@ -147,5 +153,10 @@ export EXTRACTION_RULES_FILE = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export CLOCK_WINDOWS          = clk_core 2.2 2.7 clk_mac 2.2 2.7 clk_div2 2.5 3.0 clk_div4 2.5 3.0
 export CLOCK_WINDOW_MARGIN    = 0.12
 export CLOCK_FILL_DELAY       = clk_core 0.09 clk_mac 0.07 clk_div2 0.08 clk_div4 0.08
+
+# A pad ahead of a full leaf of eight sinks adds 0.2 ns or more in
+# sg13g2_buf_1, too much for the few hundredths that early sinks lack, so
+# the ECO tries these in turn before it gives a pad up.
+export CLOCK_PAD_STRONGER     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export ECO_SETUP_SLACK_MARGIN = 0.05
 export ECO_HOLD_SLACK_MARGIN  = 0.03

@@ -206,6 +206,7 @@ proc mean_latency {clock} {
 # pins rather than behind the root.
 proc delay_line {root clock target name} {
   set steps 0
+  set line {}
   while {1} {
     set chosen [choose_delay_cell [expr {$target - [mean_latency $clock]}]]
     if {$chosen eq "" || $steps >= 40} {
@@ -218,8 +219,28 @@ proc delay_line {root clock target name} {
                 -buffer_name ${name}_delay -net_name ${name}_delayed \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 5}]]]
     lappend ::delay_cells $cell
+    lappend line $cell
     estimate_parasitics -placement
     incr steps
+  }
+
+  # The shortest cell leaves the line up to half its delay from the target,
+  # so each cell of the line in turn then takes the master that brings the
+  # clock closest to it.
+  foreach cell $line {
+    set best [get_property $cell ref_name]
+    set best_gap [expr {abs($target - [mean_latency $clock])}]
+    foreach master $::env(CLOCK_TRIM_CELLS) {
+      replace_cell $cell $master
+      estimate_parasitics -placement
+      set gap [expr {abs($target - [mean_latency $clock])}]
+      if {$gap < $best_gap - 0.001} {
+        set best $master
+        set best_gap $gap
+      }
+    }
+    replace_cell $cell $best
+    estimate_parasitics -placement
   }
   return $steps
 }

@@ -168,11 +168,19 @@ proc pad_early_sinks {windows} {
       set inserted [insert_buffer -buffer_cell $cell -load_pins $pins \
                       -buffer_name ${clock}_window -net_name ${clock}_window]
 
-      # A cell that drives several pins adds more than its line delay. One
-      # that would push the pins past the late aim, or past the clock's
-      # latest sink where that is later, comes out again.
+      # A cell that drives several pins adds more than its line delay, so
+      # stronger buffers are tried in turn where it pushes the pins past the
+      # late aim, or past the clock's latest sink where that is later. A pad
+      # that none of them brings inside comes out again.
+      set limit [expr {max([late_aim $clock $window], [dict get $window max])}]
       set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-      if {$latest > max([late_aim $clock $window], [dict get $window max])} {
+      foreach stronger $::env(CLOCK_PAD_STRONGER) {
+        if {$latest <= $limit} break
+        replace_cell $inserted $stronger
+        set cell $stronger
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      }
+      if {$latest > $limit} {
         set name [get_name $inserted]
         if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
           error "no single cell named '$name' to take out"
