@@ -365,6 +365,16 @@ and the ``clk_div2`` and ``clk_div4`` registers capture only in patterns
 whose loaded divider state enables their gate. The gate's latch is not on a
 chain, and its state follows its enable while ``scan_clk`` is low.
 
+Release 2.0 adds 95 register clock gates inside the units (specification,
+section 11.4), the same cell with ``scan_en`` as its test enable. In shift
+every gate passes ``scan_clk``, so every flop shifts, and the gated flops
+stay on their chains, whose lengths are those of the table above. In
+capture a gated flop captures only where its gate's enable is 1. Each
+enable is its bank's load condition, formed from scan flops of the same
+unit, or'ed with the bank's reset, which is held inactive in test, so a
+pattern generator must model the register gates as it models the divider
+gates. Their latches are not on a chain.
+
 The capture mode (``constraints/capture.sdc``) times every path between scan
 flops through the functional logic on the single ``scan_clk``: within each
 tree and between the ``clk_mac``, ``clk_core``, ``clk_div2`` and
@@ -377,7 +387,7 @@ layout are listed in run record signoff-5.
 ================
 
 The views of the routed block are built with ``make views``, which ``make
-views-check`` checks. The main branch builds those of the 2.0 base, and the
+views-check`` checks. The main branch builds those of release 2.0, and the
 views of releases 1.0 to 1.2 are built from their own commits (README,
 release table). The files handed over are listed below.
 

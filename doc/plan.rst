@@ -1003,7 +1003,7 @@ Each gate's enable is its bank's load condition, or'ed with the bank's
 reset while that is asserted. The flops then take the reset on clock
 edges as they did before, which a simulation from a random state needs.
 The estimate of ``make power-plan-gates`` on the synthesized netlist of
-run synth-2, with the activity and per-sink figures of power-1, is listed
+commit 3190b51 (run synth-2), with the activity and per-sink figures of power-1, is listed
 below by change. The low figure counts the flops' clock pins less the
 power of each gate and of one ``sg13g2_buf_2`` behind it, the high figure
 adds the leaf buffers.
@@ -1016,19 +1016,19 @@ adds the leaf buffers.
    1       playout registers                   44     2,078   8.50 to
                                                               11.38
    2       sample FIFO entries                 16     528     2.09 to 2.82
-   3       reorder buffer, pair and read data  5      160     0.60 to 0.82
+   3       reorder buffer, pair and read data  2      160     0.64 to 0.86
    4       predictor                           9      595     2.03 to 2.71
    5       ingress                             8      223     0.93 to 1.31
    6       resampler, register port, loop      16     788     0.91 to 1.22
-   total                                       98     4,372   15.06 to
-                                                              20.25
+   total                                       95     4,372   15.10 to
+                                                              20.29
    ======  ==================================  =====  ======  ===========
 
 Against the plan's 154 gates on 4,842 flops and 17.8 to 23.8 mW, most of
-the difference is change 3, which keeps 5 of its 21 gates. The estimate
+the difference is change 3, which keeps 2 of its 21 gates. The estimate
 leaves out the hold multiplexers that the gated banks no longer need,
-which took 9,476 cells out of synthesis (run synth-2), and expects release
-2.0 at about 24 to 29 mW.
+which took 9,518 cells out of synthesis (run synth-2, commit 3190b51), and
+expects release 2.0 at about 24 to 29 mW.
 
 11.4 Register clock gates
 -------------------------
@@ -1084,8 +1084,7 @@ one for each element.
                                                                     each                                           ``counter``              each
    u_playout    ``entry[k]`` of the sample FIFO (16)      clk_core  33     ``wr_en`` and write pointer = k         ``push_en``, ``wr_ptr``  0.13-0.18
                                                                     each                                                                    each
-   u_rob        ``pair_data[p]`` (4)                      clk_core  32     ``capture_valid`` and                   ``capture_valid``,       0.12-0.17
-                                                                    each   ``capture_macro[2:1]`` = p              ``capture_macro``        each
+   u_rob        ``pair_data[0..3]``                       clk_core  128    ``capture_valid``                       ``capture_valid``        0.53-0.71
    u_rob        ``rd_data``                               clk_core  32     ``pair_valid``                          ``pair_valid``           0.11-0.15
    u_conceal    ``new_sample``, ``new_real``              clk_core  33     ``take``                                ``stage``,               0.12-0.16
                                                                                                                    ``issue_valid``

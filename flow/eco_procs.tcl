@@ -198,28 +198,33 @@ proc pad_early_sinks {windows} {
   return $changes
 }
 
-# Early sinks are padded first. A clock whose latest sinks are late is then
-# moved earlier as a whole, by resizing cells of its delay line, where its
-# earliest sinks have room for that, and sinks left early by the move are
-# padded again. Every line change is kept only if it brings the sinks
-# closer to the aims.
+# Early sinks are padded first. A clock whose latest sinks are late, or
+# whose earliest are early, is then moved as a whole by resizing cells of
+# its delay line, and sinks left early by the moves are padded again. A
+# line change is kept only if it brings that clock's own sinks closer to
+# its aims. The clk_core line also carries the divided clocks, so their
+# own lines are then resized to put them back at the offset after
+# clk_core's mean that the tree aimed at, which holds the latency
+# difference between the clocks.
 proc repair_clock_windows {windows} {
   set margin $::env(CLOCK_WINDOW_MARGIN)
   set changes [pad_early_sinks $windows]
 
   set masters [lmap {cell delay} $::env(CLOCK_DELAY_CELLS) {set cell}]
   lappend masters sg13g2_buf_4 sg13g2_buf_8
+  set divided {clk_div2 clk_div4}
   foreach clock [dict keys $windows] {
+    if {$clock in $divided} continue
 
     # One line cell changes at a time, up to three, while the latest sink
-    # is late. Of the changes that bring the sinks closest to the aims, the
-    # one that moves the clock least is kept, to leave the latency
-    # difference to the other clocks as it was.
+    # is late or the earliest early. Of the changes that bring the sinks
+    # closest to the aims, the one that moves the clock least is kept.
     for {set round 0} {$round < 3} {incr round} {
       set windows [clock_windows]
       set window [dict get $windows $clock]
-      if {[dict get $window max] <= [late_aim $clock $window]} break
-      set start [window_excess $windows]
+      if {[dict get $window max] <= [late_aim $clock $window] &&
+          [dict get $window min] >= [dict get $window low] + $margin} break
+      set start [window_excess [dict create $clock $window]]
       set best $start
       set best_shift Inf
       set choice {}
@@ -230,7 +235,7 @@ proc repair_clock_windows {windows} {
           if {$master eq $original} continue
           replace_cell $inst $master
           set trial [clock_windows]
-          set excess [window_excess $trial]
+          set excess [window_excess [dict create $clock [dict get $trial $clock]]]
           set shift [expr {abs([dict get $trial $clock mean] - [dict get $window mean])}]
           if {$excess < $start - 0.001 &&
               ($excess < $best - 0.001 || ($excess <= $best + 0.001 && $shift < $best_shift))} {
@@ -243,16 +248,50 @@ proc repair_clock_windows {windows} {
         set_dont_touch $inst
       }
       if {![llength $choice]} {
-        lappend changes [format "%s: latest sink %.3f ns, no line cell change brings it inside the aim" \
-          $clock [dict get $window max]]
+        lappend changes [format "%s: sinks %.3f to %.3f ns, no line cell change brings them closer to the aims" \
+          $clock [dict get $window min] [dict get $window max]]
         break
       }
       lassign $choice inst original master
       unset_dont_touch $inst
       replace_cell $inst $master
       set_dont_touch $inst
-      lappend changes [format "%s: line cell %s from %s to %s, latest sink now %.3f ns" \
-        $clock [get_name $inst] $original $master [dict get [clock_windows] $clock max]]
+      set moved [dict get [clock_windows] $clock]
+      lappend changes [format "%s: line cell %s from %s to %s, sinks now %.3f to %.3f ns" \
+        $clock [get_name $inst] $original $master [dict get $moved min] [dict get $moved max]]
+    }
+  }
+
+  # The divided clocks' lines, one cell change at a time, up to three
+  foreach clock $divided {
+    for {set round 0} {$round < 3} {incr round} {
+      set windows [clock_windows]
+      set aim [expr {[dict get $windows clk_core mean] + $::env(CLOCK_DIVIDED_OFFSET)}]
+      set start [expr {abs([dict get $windows $clock mean] - $aim)}]
+      set best $start
+      set choice {}
+      foreach inst [get_cells -quiet ${clock}_delay*] {
+        unset_dont_touch $inst
+        set original [get_property $inst ref_name]
+        foreach master $masters {
+          if {$master eq $original} continue
+          replace_cell $inst $master
+          set gap [expr {abs([dict get [clock_windows] $clock mean] - $aim)}]
+          if {$gap < $best - 0.005} {
+            set best $gap
+            set choice [list $inst $original $master]
+          }
+          replace_cell $inst $original
+        }
+        set_dont_touch $inst
+      }
+      if {![llength $choice]} break
+      lassign $choice inst original master
+      unset_dont_touch $inst
+      replace_cell $inst $master
+      set_dont_touch $inst
+      lappend changes [format "%s: line cell %s from %s to %s, mean now %.3f ns against %.3f ns" \
+        $clock [get_name $inst] $original $master [dict get [clock_windows] $clock mean] $aim]
     }
   }
   lappend changes {*}[pad_early_sinks [clock_windows]]

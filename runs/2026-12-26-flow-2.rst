@@ -95,7 +95,7 @@ of the stronger cells and left no sink outside its aims::
 Build 7
 =======
 
-Build 7 is the layout of release 2.0. Its figures from the flow's final
+Build 7 was the layout of run signoff-12. Its figures from the flow's final
 stage and clock report at the slow corner, with extracted wires, are
 listed below beside the 2.0 base (runs flow-1 and signoff-11).
 
@@ -118,3 +118,43 @@ The widest pair runs from the resampler's gated ``phase`` (2.747 ns) to
 the playout's gated ``pair_phase`` (2.333 ns), and the next from a gated
 sample FIFO entry (2.358 ns) to the gated resampler history (2.757 ns).
 The whole sign-off of this layout is run signoff-12.
+
+Builds 8 to 11, 95 gates
+========================
+
+Run signoff-12 stopped on the reorder buffer's pair registers (run record
+signoff-12), and commit 3190b51 put them behind one gate. The new netlist
+built new trees, and the ECO then left ``clk_core`` late in build 8
+(2.432 to 2.602 ns), since a move of its line would have taken the divided
+clocks, which hang below it, under their early aims::
+
+   clk_core: latest sink 2.593 ns, no line cell change brings it inside the aim
+
+The ECO now judges a line change by the clock's own sinks, late or early,
+and then resizes the divided clocks' own lines to put their mean back at
+the offset after ``clk_core``'s mean that the tree aimed at (commit of
+this record). Build 9 moved ``clk_core`` as wanted but still judged the
+divided lines by their windows, which left ``clk_div2`` at 2.726 to
+2.852 ns and the latency difference at 0.471 ns. Build 10 tried to feed
+the divider gates ahead of the ``clk_core`` line and changed nothing,
+because the gates hang inside the tree, and was taken back. Build 11, with
+the divided lines aimed at the offset, is the layout of release 2.0.
+
+.. table::
+
+   ===================================  ==============  ==============
+   Figure                               Build 8         Build 11
+   ===================================  ==============  ==============
+   setup slack, func, slow              0.566 ns        0.658 ns
+   hold slack, func, fast               0.078 ns        0.078 ns
+   clk_core insertion                   2.432 to 2.602  2.335 to 2.504
+   clk_mac insertion                    2.356 to 2.498  2.335 to 2.506
+   clk_div2 insertion                   2.674 to 2.800  2.660 to 2.786
+   clk_div4 insertion                   2.721 to 2.822  2.707 to 2.808
+   latency difference                   0.333 ns        0.416 ns
+   sinks outside the ECO's aims         2,263           10
+   ===================================  ==============  ==============
+
+In build 11 every sink lies at least 0.135 ns inside its window before
+fill, and the widest pair between the clocks runs from ``clk_core`` to
+``clk_div4`` (0.416 ns). Its whole sign-off is run signoff-13.

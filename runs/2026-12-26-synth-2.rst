@@ -35,3 +35,20 @@ sixteen 64-bit slot times and of the packet and pair pipelines.
 The synthesis estimate still meets 8.00 ns with 0.18 ns to spare, as at
 the base. The latest path moved to the predictor's ``error_i`` into
 ``product[4]``, which stays on the free clock.
+
+Pair registers on one gate
+==========================
+
+The sign-off command's ``rtl`` check of run signoff-12 stopped on the
+reorder buffer's four pair registers, which are read by an index and were
+written on four gated clocks::
+
+   ERROR rtl          0 of 1 items passed, 127 s
+        error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+Its reader takes such an array for a memory with four write clocks and
+cannot map it to flops. Commit 3190b51 gives the four registers one gate on
+``capture_valid``, as the plan's change 3 had it. Synthesis then gave
+35,113 cells, 5,924 registers and 97 gate cells, 95 of them register gates,
+and the estimate of the gates 15.10 to 20.29 mW (``make power-plan-gates``).
+No memory is left in the check's reading of the RTL.

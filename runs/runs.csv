@@ -46,5 +46,6 @@ power-1,power,,,,,,2077415,"breakdown of signoff-11's 43.79 mW (6fa2817): flops 
 fill-4,fill,0.185,0.000,0.001,,,2076613,"fill of the signoff-9 layout (b669edef) with make fill-timing, 96 min: +17.9% wire capacitance floating, +20.1% grounded; setup and hold met (func setup 0.185 ns floating, shift hold 0.0014 ns grounded); clk_mac latest sink 2.620 ns, 0.080 ns inside its window, under the 0.1 ns aim; fixed in 3716b2a"
 fill-5,fill,0.058,0.000,0.029,,,2077415,"fill of the 2.0 base (3716b2a, final DEF 097ac877) with make -j4 fill-timing, 53 min: +17.7% wire capacitance floating, +19.9% grounded; every sink at least 0.176 ns inside its window with the fill (clk_mac 0.187, was 0.080 in fill-4); func setup 0.117 ns floating, 0.058 grounded; shift hold 0.029 ns grounded"
 signoff-11,signoff,0.381,0.000,0.073,0,1,2077415,"whole run from a clean clone of 3716b2a, 56 min 9 s: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; every own check passed, the footprint check and the metal-fix test change among them; final DEF 097ac877; clk_core to clk_div2 latency difference 0.392 ns; power 43.79 mW"
-synth-2,synthesis,,,,,,1826903,"release 2.0 RTL (11b167e): 98 register clock gates, 35,155 cells and 5,924 registers against 44,631 and 5,924 at the 2.0 base; hold multiplexers of the gated banks dropped; equivalence with the RTL proved"
+synth-2,synthesis,,,,,,1827368,"release 2.0 RTL (11b167e, then 3190b51): 98 and then 95 register clock gates, 35,155 and then 35,113 cells and 5,924 registers against 44,631 and 5,924 at the 2.0 base; hold multiplexers of the gated banks dropped; equivalence with the RTL proved"
 flow-2,final,0.669,0.000,0.052,0,0,,"release 2.0 in one flow from the RTL of 11b167e with 98 register gates, built 7 times: gate trial on the built trees (enable slack 0.557 ns, gated hold 0.150 ns), clock aims lowered for the wider gated spread, delay lines trimmed cell by cell, stronger early pads; build 7 every sink inside the aims, latency difference 0.414 ns; build 1 read 22.178 mW at sign-off's power check"
+signoff-12,signoff,0.667,0.000,0.052,0,1,,"whole run from a clean clone of 7bbb169 (98 register gates), 57 min 31 s: SIGNOFF FAIL, 27 passed, rtl stopped on the pair registers read as a memory with four write clocks (fixed in 3190b51), drc open on TM2.c alone; metal-eco-cases failed on the old test change (fixed in 93bb18c); power 22.247 mW"
