@@ -155,6 +155,13 @@ the divided lines aimed at the offset, is the layout of release 2.0.
    sinks outside the ECO's aims         2,263           10
    ===================================  ==============  ==============
 
+The gate trial of build 11's trees (``make gate-trial``, placement
+estimates) gave a worst enable setup slack of 1.323 ns in func (the
+playout's ``decided_linear`` gate) and 14.097 ns in capture, and hold into
+gated flops of 0.150 ns in func and 0.024 ns in capture at the fast
+corner, before the ECO's capture pass, which the sign-off's capture hold
+of signoff-13 shows repaired.
+
 In build 11 every sink lies at least 0.135 ns inside its window before
 fill, and the widest pair between the clocks runs from ``clk_core`` to
 ``clk_div4`` (0.416 ns). Its whole sign-off is run signoff-13.
