@@ -8,9 +8,9 @@ DIFRX Integration Notes
 DIFRX is delivered as a hard block with its GDS, LEF, Liberty views of the
 slow, typical and fast corners, routed netlist, SPEF, the constraints of
 its three modes and a list of its spare cells. These notes describe release
-1.2, a metal-only change of release 1.1 (section 1.4), and the 2.0 base,
-which carries the same function in its RTL and is laid out again with the
-same outline, pins and supply pins (section 1.5). The modem carries
+2.0 (section 1.6), which has the function of release 1.2, a metal-only
+change of release 1.1 (section 1.4), and its outline, pins and supply pins,
+and which adds register clock gates to draw about half of 1.2's power. The modem carries
 two instances, one for each IF stream. Ports
 lie on the edges listed in DIFRX Ports and Registers, section 1, with
 ``clk_core`` in the middle of the north edge. The block uses Metal1 to
@@ -39,7 +39,8 @@ the block's pins is listed below.
    ============================================  ================  ==========
 
 The chip's grid must hold every TopMetal1 supply pin of the block within
-23.26 mV of the supply.
+23.26 mV of the supply. Release 2.0 draws half the current, and its own
+drop is 0.63 mV (run signoff-13), so the same figure holds for it.
 
 1.2 Metal fill
 --------------
@@ -190,6 +191,44 @@ place on the chip without a change there. Its cells, wires and fill are
 new, and its insertion delays and latencies are those of run signoff-9. The
 75 spare-cell clusters are placed on the same grid as in 1.1, and the
 spare flops stay off the scan chains. The 2.0 base is not a release.
+
+1.6 Release 2.0
+---------------
+
+Release 2.0 carries the function of the 2.0 base (section 1.5) and reads
+the same ``ID`` 0xD1F0_0200, full-layer revision 0x02 and metal revision
+0x00. It adds 95 register clock gates inside the units (specification,
+section 11.4) and is laid out again with release 1.2's outline, signal
+pins and supply pins, which ``make check-footprint`` found equal (run
+signoff-13), so it takes 1.2's place on the chip with no change there. The
+chip sees the changes listed below.
+
+.. table::
+
+   ======================  ==============================  ==============================
+   Item                    2.0 base (signoff-11)           Release 2.0 (signoff-13)
+   ======================  ==============================  ==============================
+   power, VDD at 1.2 V,    43.79 mW, 36.5 mA               21.996 mW, 18.3 mA
+   workload, typical
+   static drop, block      0.044%                          0.053%
+   clk_core insertion      2.327 to 2.446 ns               2.335 to 2.504 ns
+   clk_mac insertion       2.336 to 2.453 ns               2.335 to 2.506 ns
+   clk_div2 insertion      2.656 to 2.760 ns               2.660 to 2.786 ns
+   clk_div4 insertion      2.632 to 2.759 ns               2.707 to 2.808 ns
+   latency difference,     0.392 ns                        0.416 ns
+   core to divided
+   scan chains             8, 458 to 838 flops             8, 458 to 838 flops, gated
+                                                           flops included
+   ======================  ==============================  ==============================
+
+The block has one supply, VDD and VSS, so its whole power is drawn from
+VDD. The figure is that of the sign-off's workload at the typical corner,
+whose clocks run at their full rate. A chip that stops the stream draws
+less, because the playout's gates then stay closed, and one that loads
+coefficients or registers more often draws a little more. The chip's grid
+must still hold every TopMetal1 supply pin within 23.26 mV of the supply
+(section 1.1). The scan chains keep their lengths, and every gate passes
+``scan_clk`` while ``scan_en`` is 1 (section 5).
 
 2 Divider Sync
 ==============

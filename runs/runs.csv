@@ -47,5 +47,8 @@ fill-4,fill,0.185,0.000,0.001,,,2076613,"fill of the signoff-9 layout (b669edef)
 fill-5,fill,0.058,0.000,0.029,,,2077415,"fill of the 2.0 base (3716b2a, final DEF 097ac877) with make -j4 fill-timing, 53 min: +17.7% wire capacitance floating, +19.9% grounded; every sink at least 0.176 ns inside its window with the fill (clk_mac 0.187, was 0.080 in fill-4); func setup 0.117 ns floating, 0.058 grounded; shift hold 0.029 ns grounded"
 signoff-11,signoff,0.381,0.000,0.073,0,1,2077415,"whole run from a clean clone of 3716b2a, 56 min 9 s: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; every own check passed, the footprint check and the metal-fix test change among them; final DEF 097ac877; clk_core to clk_div2 latency difference 0.392 ns; power 43.79 mW"
 synth-2,synthesis,,,,,,1827368,"release 2.0 RTL (11b167e, then 3190b51): 98 and then 95 register clock gates, 35,155 and then 35,113 cells and 5,924 registers against 44,631 and 5,924 at the 2.0 base; hold multiplexers of the gated banks dropped; equivalence with the RTL proved"
-flow-2,final,0.669,0.000,0.052,0,0,,"release 2.0 in one flow from the RTL of 11b167e with 98 register gates, built 7 times: gate trial on the built trees (enable slack 0.557 ns, gated hold 0.150 ns), clock aims lowered for the wider gated spread, delay lines trimmed cell by cell, stronger early pads; build 7 every sink inside the aims, latency difference 0.414 ns; build 1 read 22.178 mW at sign-off's power check"
+flow-2,final,0.658,0.000,0.078,0,0,2010406,"release 2.0 in one flow from the RTL of 11b167e with 98 register gates, built 11 times: gate trial on the built trees (enable slack 0.557 ns, gated hold 0.150 ns), clock aims lowered for the wider gated spread, delay lines trimmed cell by cell, stronger early pads, divided lines put back at their offset by the ECO; build 11 (95 gates) every sink 0.135 ns inside its window, latency difference 0.416 ns; build 1 read 22.178 mW at sign-off's power check"
 signoff-12,signoff,0.667,0.000,0.052,0,1,,"whole run from a clean clone of 7bbb169 (98 register gates), 57 min 31 s: SIGNOFF FAIL, 27 passed, rtl stopped on the pair registers read as a memory with four write clocks (fixed in 3190b51), drc open on TM2.c alone; metal-eco-cases failed on the old test change (fixed in 93bb18c); power 22.247 mW"
+signoff-13,signoff,0.631,0.000,0.078,0,1,2010406,"whole run from a clean clone of 28cd2bc (95 register gates, build 11), 60 min 13 s: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; final DEF 119b6c59; metal-eco-cases failed on a test change made for build 7 (made again for build 11); power 21.996 mW against 43.79 mW at the 2.0 base; latency difference 0.416 ns"
+power-2,power,,,,,,2010406,"breakdown of signoff-13's 21.996 mW (28cd2bc): flops 9.52 (clock pins 6.69), tree buffers 5.66 (1,020 behind register gates at 0.48), register gates 0.19, logic 4.19, repair 1.09, SRAMs 1.32; measured saving of the 95 gates 21.18 mW against an estimate of 15.10 to 20.29, no change off by a quarter"
+fill-6,fill,0.506,0.000,-0.015,,,2010406,"fill of release 2.0 (final DEF 119b6c59): +17.9% floating, +20.2% grounded; every sink at least 0.105 ns inside its window with the fill; latency difference 0.451 ns; func setup 0.506 ns grounded, prod45 0.745 ns; shift and capture hold at the fast corner 0.005 ns floating and -0.015 ns grounded into the ingress (listed miss)"
