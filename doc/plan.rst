@@ -1171,3 +1171,36 @@ show each one met.
                                as the bench's copy with a held predictor
                                clock showed.
    ==========================  ==================================================
+
+11.6 Measured result
+--------------------
+
+Release 2.0 draws 21.996 mW on the workload at the typical corner (run
+signoff-13), 21.79 mW less than the 2.0 base. The 95 gates saved 21.18 mW
+at their flops and branches, against the estimate of 15.10 to 20.29 mW of
+section 11.3, and no change differs from its high estimate by more than a
+quarter (run record power-2). The risks of section 11.5 were met as listed
+below.
+
+.. table::
+
+   ==========================  ==================================================
+   Target                      Result
+   ==========================  ==================================================
+   enable timing               every gate's enable met setup in func and capture,
+                               1.323 ns and more at the slow corner on the built
+                               trees (run flow-2); sign-off setup 0.631 ns
+   insertion windows, skew     every sink 0.135 ns inside its window, 0.105 ns
+                               with the fill; skew at most 0.171 ns (runs
+                               signoff-13 and fill-6)
+   hold, gated and free        met at both corners in func and capture (0.078
+                               and 0.101 ns); with the fill grounded, shift and
+                               capture hold miss by 0.015 ns into the ingress
+                               (run fill-6)
+   scan                        every flop on its chain, the chains' lengths
+                               unchanged, scan shift simulated through every
+                               chain (run signoff-13)
+   core-to-divided latency     0.416 ns, 0.451 ns with the fill
+   predictor and loop          8 and 5 cycles, as before
+   latency
+   ==========================  ==================================================
