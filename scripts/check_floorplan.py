@@ -232,9 +232,13 @@ def check_core(checks, layout, synth_area):
     if synth_area is None:
         checks.expect("core/utilization", False, "no synthesis area was given")
         return
+    # The outline was sized at this fill at RTL freeze and is frozen since,
+    # so a smaller synthesis, as with release 2.0's gates, leaves the core
+    # emptier, and only a fill above the sizing is a fault.
     utilization = 100.0 * synth_area / (width * height)
-    checks.expect("core/utilization", abs(utilization - UTILIZATION_PCT) <= 0.5,
-                  f"synthesized cells and macros fill {utilization:.2f} % of the core")
+    checks.expect("core/utilization", utilization <= UTILIZATION_PCT + 0.5,
+                  f"synthesized cells and macros fill {utilization:.2f} % of the core, "
+                  f"at most {UTILIZATION_PCT + 0.5:g} %")
 
 
 def check_macros(checks, layout, sizes, halo):
@@ -504,6 +508,9 @@ def self_test(folder, config, limits_path):
         layout = Layout(case)
         limits = tomllib.loads(Path(limits_path).read_text()) if limits_path else {}
         check_settings(checks, settings, limits)
+        area = re.search(r"^#\s*synth-area:\s*([0-9.]+)", case.read_text(), re.M)
+        if area:
+            check_core(checks, layout, float(area.group(1)))
         boxes = check_macros(checks, layout, macro_sizes(lefs),
                              tuple(float(v) for v in settings["MACRO_PLACE_HALO"].split()))
         check_pins(checks, layout, boxes)
