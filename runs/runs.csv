@@ -52,3 +52,4 @@ signoff-12,signoff,0.667,0.000,0.052,0,1,,"whole run from a clean clone of 7bbb1
 signoff-13,signoff,0.631,0.000,0.078,0,1,2010406,"whole run from a clean clone of 28cd2bc (95 register gates, build 11), 60 min 13 s: SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; final DEF 119b6c59; metal-eco-cases failed on a test change made for build 7 (made again for build 11); power 21.996 mW against 43.79 mW at the 2.0 base; latency difference 0.416 ns"
 power-2,power,,,,,,2010406,"breakdown of signoff-13's 21.996 mW (28cd2bc): flops 9.52 (clock pins 6.69), tree buffers 5.66 (1,020 behind register gates at 0.48), register gates 0.19, logic 4.19, repair 1.09, SRAMs 1.32; measured saving of the 95 gates 21.18 mW against an estimate of 15.10 to 20.29, no change off by a quarter"
 fill-6,fill,0.506,0.000,-0.015,,,2010406,"fill of release 2.0 (final DEF 119b6c59): +17.9% floating, +20.2% grounded; every sink at least 0.105 ns inside its window with the fill; latency difference 0.451 ns; func setup 0.506 ns grounded, prod45 0.745 ns; shift and capture hold at the fast corner 0.005 ns floating and -0.015 ns grounded into the ingress (listed miss)"
+release-6,release,0.631,0.000,0.078,0,1,2010406,"signoff run --release on 28cd2bc in the clone of signoff-13, 14 min 58 s: SIGNOFF FAIL on drc (TM2.c) alone, 29 passed, record 18 of 18; release 2.0 handed off without sign-off"
