@@ -104,7 +104,8 @@ FOUR_STATE_LOG   = $(SIM_BUILD)/four_state.log
 FOUR_STATE_CASES = $(SIM_BUILD)/four-state-cases
 FOUR_STATE_RTL   = $(FOUR_STATE_CASES)/state_unreset
 FOUR_STATE_ID    = $(FOUR_STATE_CASES)/id_metal_revision
-ID_CASE_REASON   = ID reads 0xd1f00101, expected 0xd1f00200 after reset
+BLOCK_ID_HEX    ?= d1f00200
+ID_CASE_REASON   = ID reads 0xd1f00101, expected 0x$(BLOCK_ID_HEX) after reset
 NETLIST_LOG      = $(SIM_BUILD)/four_state_netlist.log
 
 .PHONY: four-state four-state-cases four-state-netlist
@@ -272,7 +273,7 @@ recovery_held_reason          = recovery latency: NCO word 9 clk_div4 cycles aft
 # ID with the metal revision of release 1.2
 id_metal_revision_patch       = tests/cases/bench/id_metal_revision.patch
 id_metal_revision_arguments   = +test=clamp
-id_metal_revision_reason      = ID reads 0xd1f00101, expected 0xd1f00200 after power-up
+id_metal_revision_reason      = ID reads 0xd1f00101, expected 0x$(BLOCK_ID_HEX) after power-up
 
 # DELAY_CLAMPED bugs
 CLAMP_CASES                   = clamp_every_write clamp_not_sticky clamp_low_byte clamp_clear_any_bit \
