@@ -4,14 +4,19 @@
 
 ECO_NETLIST            ?= $(ECO_BUILD)/results/metal_eco.v
 ECO_CHANGES            ?= eco/changes.txt
-ECO_SIMCHK              = $(ECO_BUILD)/simchk
+
+# The ECO's sub-makes write their own runs to $(ECO_BUILD)/simchk.
+ECO_SIMCHK              = $(ECO_BUILD)/simchk/patched
 
 ECO_BENCH               = $(ECO_SOURCES)/tb/difrx_tb.sv
 ECO_FOUR_STATE_BENCH    = $(ECO_SOURCES)/tb/four_state_tb.sv
 ECO_REGISTER_BENCH      = $(ECO_SOURCES)/tests/bench/difrx_registers_tb.sv
 ECO_MODEL               = $(ECO_SOURCES)/model
 
-# Release 2.0 reads 0xD1F0_0200 and release 2.1 0xD1F0_0201.
+# The released RTL is read from design.json, since the ECO's sub-makes set
+# RTL_SOURCES to the patched copies. It reads 0xD1F0_0200 and release 2.1
+# 0xD1F0_0201.
+ECO_RELEASED_RTL       := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_ID_REASON           = ID reads 0xd1f00200, expected 0xd1f00201 after power-up
 ECO_FOUR_STATE_REASON   = ID reads 0xd1f00200, expected 0xd1f00201 after reset
 ECO_FOUR_STATE_VERDICT  = no control output or divided clock unknown
@@ -20,8 +25,7 @@ ECO_FOUR_STATE_VERDICT  = no control output or divided clock unknown
 # Cell models
 # =============================================================================
 
-# The kit's models with the flop output delay of tools/sim.mk, written in the
-# ECO's own build folder
+# The kit's models with the flop output delay of tools/sim.mk
 ECO_SIM_CELLS           = $(ECO_SIMCHK)/cells/sg13g2_stdcell.v
 ECO_SIM_MODELS          = $(ECO_SIM_CELLS) $(filter-out $(SIM_CELLS),$(SIM_MODELS))
 
@@ -75,9 +79,9 @@ eco-bench-cases: SIM_THREADS = 1
 eco-bench-cases: $(ECO_BUILD)/sources.applied $(ECO_SIM_CELLS)
 	rm -rf $(ECO_BENCH_CASES)
 	$(call bench_fail,$(ECO_BENCH_CASES)/released_rtl.log, \
-	  $(ECO_SIM_MODELS) $(RTL_SOURCES) $(ECO_BENCH) +test=clamp,$(ECO_ID_REASON))
+	  $(ECO_SIM_MODELS) $(ECO_RELEASED_RTL) $(ECO_BENCH) +test=clamp,$(ECO_ID_REASON))
 	$(call sim_fail,difrx_registers_tb,$(ECO_BENCH_CASES)/released_rtl_registers.log, \
-	  $(ECO_SIM_MODELS) $(RTL_SOURCES) $(ECO_REGISTER_BENCH) +test=registers,$(ECO_ID_REASON))
+	  $(ECO_SIM_MODELS) $(ECO_RELEASED_RTL) $(ECO_REGISTER_BENCH) +test=registers,$(ECO_ID_REASON))
 	@echo "eco bench cases: the released RTL was stopped by both benches"
 
 # =============================================================================
@@ -104,7 +108,7 @@ eco-four-state: $(ECO_BUILD)/sources.applied $(ECO_SIM_CELLS)
 eco-four-state-cases: $(ECO_BUILD)/sources.applied $(ECO_SIM_CELLS)
 	rm -rf $(ECO_FOUR_STATE_CASES)
 	$(call sim_fail,four_state_tb,$(ECO_FOUR_STATE_CASES)/released_rtl.log, \
-	  $(ECO_SIM_MODELS) $(RTL_SOURCES) $(ECO_FOUR_STATE_BENCH),$(ECO_FOUR_STATE_REASON))
+	  $(ECO_SIM_MODELS) $(ECO_RELEASED_RTL) $(ECO_FOUR_STATE_BENCH),$(ECO_FOUR_STATE_REASON))
 	@echo "eco four-state cases: the released RTL was stopped"
 
 eco-four-state-netlist: $(ECO_BUILD)/sources.applied $(ECO_SIM_CELLS) $(ECO_NETLIST)
