@@ -768,6 +768,43 @@ fill-trial-%: $(FILL_TIMING)/unfilled/$(DESIGN_NAME).ext $(UNFILLED_GDS) $(FINAL
 	cp -a $(FILL_TIMING)/unfilled $(FILL_TIMING)/unfilled.gds $(FILL_TIMING)/unfilled.labels build/fill-trial-$*/
 	$(MAKE) --no-print-directory fill-timing FILL_TIMING=build/fill-trial-$* LAYOUT_GDS=build/fill-trial-$*/final.gds
 
+# Hold paths into the endpoints that the fill brings near zero, split into
+# launch, data and capture with and without the fill, at the fast corner in
+# each mode. The endpoints are those under FILL_PATHS_BELOW in shift with
+# the fill grounded.
+FILL_PATHS          = $(FILL_TIMING)/paths
+FILL_PATHS_BELOW    = 0.12
+FILL_PATH_MODES     = shift capture func
+FILL_PATH_CORNER    = fast_1p32V_m40C
+FILL_PATH_REPORTS   = $(foreach mode,$(FILL_PATH_MODES),$(foreach kind,$(FILL_KINDS), \
+                        $(FILL_PATHS)/$(mode)_$(kind).tsv))
+
+# $(call fill_path_session,MODE,SPEF,REPORT,SETTINGS)
+fill_path_session = $(4) FILL_CORNER=$(FILL_PATH_CORNER) FILL_LIB_FILES="$(FAST_LIB_FILES)" \
+  FILL_NETLIST=$(VIEW_NETLIST) FILL_SDC=constraints/$(1).sdc FILL_SPEF=$(2) FILL_PATHS_REPORT=$(3) \
+  $(VIEW_STA) scripts/fill_paths.tcl > $(basename $(3)).log 2>&1 \
+  || { grep -v ^Warning $(basename $(3)).log | tail -20; exit 1; }
+
+fill_path_spef = $(if $(filter unfilled,$(1)),$(FAST_SPEF),$(FILL_TIMING)/$(1)_$(FILL_PATH_CORNER).spef)
+
+$(FILL_PATHS)/endpoints.txt: $(FILL_TIMING)/fill_capacitance.rpt $(VIEW_NETLIST) constraints/shift.sdc \
+                             scripts/fill_paths.tcl
+	mkdir -p $(FILL_PATHS)
+	$(call fill_path_session,shift,$(call fill_path_spef,grounded),$(FILL_PATHS)/selection.tsv, \
+	  FILL_PATHS_BELOW=$(FILL_PATHS_BELOW) FILL_PATHS_DETAIL=$(FILL_PATHS)/worst_shift_grounded.rpt)
+	tail -n +2 $(FILL_PATHS)/selection.tsv | cut -f 1 > $@
+	test -s $@
+
+define fill_path_rule
+$(FILL_PATHS)/$(1)_$(2).tsv: $(FILL_PATHS)/endpoints.txt $(FILL_TIMING)/fill_capacitance.rpt constraints/$(1).sdc
+	$$(call fill_path_session,$(1),$$(call fill_path_spef,$(2)),$$@, \
+	  FILL_PATHS_ENDPOINTS=$(FILL_PATHS)/endpoints.txt FILL_PATHS_DETAIL=$(FILL_PATHS)/worst_$(1)_$(2).rpt)
+endef
+$(foreach mode,$(FILL_PATH_MODES),$(foreach kind,$(FILL_KINDS),$(eval $(call fill_path_rule,$(mode),$(kind)))))
+
+.PHONY: fill-paths
+fill-paths: $(FILL_PATH_REPORTS)
+
 # =============================================================================
 # Reference model and protocol models
 # =============================================================================
@@ -827,3 +864,4 @@ clean-flow:
 
 # A change list applied to the final layout with the spare cells alone
 include flow/metal_eco.mk
+
