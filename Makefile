@@ -802,8 +802,16 @@ $(FILL_PATHS)/$(1)_$(2).tsv: $(FILL_PATHS)/endpoints.txt $(FILL_TIMING)/fill_cap
 endef
 $(foreach mode,$(FILL_PATH_MODES),$(foreach kind,$(FILL_KINDS),$(eval $(call fill_path_rule,$(mode),$(kind)))))
 
-.PHONY: fill-paths
+.PHONY: fill-paths fill-cause
 fill-paths: $(FILL_PATH_REPORTS)
+
+# The nets of the worst shift path's capture clock, with their capacitance
+# and their coupling to fill beside them and above or below, by layer
+fill-cause: $(FILL_PATH_REPORTS)
+	$(PYTHON) scripts/fill_cause.py --paths $(foreach kind,$(FILL_KINDS),$(FILL_PATHS)/worst_shift_$(kind).rpt) \
+	  --spef $(foreach kind,$(FILL_KINDS),$(call fill_path_spef,$(kind))) --netlist $(VIEW_NETLIST) \
+	  --def $(LAYOUT_DEF) --labels $(FILL_TIMING)/filled.labels --filled $(FILL_TIMING)/filled/$(DESIGN_NAME).ext \
+	  --report $(FILL_PATHS)/cause_shift.rpt
 
 # =============================================================================
 # Reference model and protocol models
@@ -865,3 +873,5 @@ clean-flow:
 # A change list applied to the final layout with the spare cells alone
 include flow/metal_eco.mk
 
+# Release 2.1, a metal-only ECO on the final layout
+include eco/eco.mk

@@ -172,7 +172,7 @@ def mask(name):
     return name.split(".")[0]
 
 
-def frozen_layers(layers, names, allowed, kit):
+def frozen_layers(layers, names, allowed, kit, allowed_fill=()):
     bases = {mask(name) for name in kit.values()}
     frozen = {key for key, layer in layers.items() if mask(layer.name) not in METAL_STACK}
     for name in names:
@@ -194,6 +194,16 @@ def frozen_layers(layers, names, allowed, kit):
             if name not in METAL_STACK:
                 raise Unusable("%s is no metal or via mask, a metal-only change can't alter it" % name)
         frozen |= {key for key, layer in layers.items() if mask(layer.name) not in allowed}
+
+    # Fill alone may change on these masks, their wires and vias stay.
+    for name in allowed_fill:
+        if name not in bases:
+            raise Unusable("the kit names no mask " + name)
+        if name not in METAL_STACK:
+            raise Unusable("%s is no metal or via mask, a metal-only change can't alter it" % name)
+        if name + ".filler" not in kit.values():
+            raise Unusable("the kit names no fill layer on " + name)
+        frozen -= {key for key, kit_name in kit.items() if kit_name == name + ".filler"}
     return frozen
 
 
@@ -204,6 +214,8 @@ def main():
     parser.add_argument("--layer-properties", required=True)
     parser.add_argument("--frozen", nargs="*", default=[])
     parser.add_argument("--allowed", nargs="+", help="masks that may differ, every other layer is frozen")
+    parser.add_argument("--allowed-fill", nargs="+", default=[],
+                        help="masks whose fill may differ, with their wires frozen unless allowed")
     parser.add_argument("--changed-layers")
     args = parser.parse_args()
 
@@ -219,7 +231,7 @@ def main():
             raise Unusable("the database units differ, %g in %s and %g in %s"
                            % (old.layout.dbu, old.path, new.layout.dbu, new.path))
         layers = {key: Layer(key, kit.get(key, "-")) for key in sorted(old.layers.keys() | new.layers.keys())}
-        frozen = frozen_layers(layers, args.frozen, args.allowed, kit)
+        frozen = frozen_layers(layers, args.frozen, args.allowed, kit, args.allowed_fill)
     except Unusable as error:
         print("compare: can't compare, " + str(error))
         return 2
