@@ -597,7 +597,7 @@ views-cases: $(VIEW_ARC_FILES) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_NETLIST)
 
 ci-place: check-floorplan-cases flow-cases check-floorplan early
 
-ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
+ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases eco-ci
 
 # =============================================================================
 # Sign-off
@@ -610,7 +610,7 @@ ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
 # passes options such as --record.
 .PHONY: signoff signoff-checks signoff-run
 
-signoff: signoff-checks signoff-run
+signoff: signoff-checks signoff-run eco-signoff
 
 signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
                 four-state four-state-cases four-state-netlist \

@@ -198,9 +198,13 @@ eco-signoff: eco-signoff-checks eco-signoff-run
 # Continuous integration
 # =============================================================================
 
-.PHONY: eco-ci-function
+.PHONY: eco-ci-function eco-ci
 eco-ci-function: eco-sources
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-function-eco
+
+# The ECO's checks that need no layout
+eco-ci: eco-ci-function eco-bench eco-register-bench eco-bench-cases eco-four-state eco-four-state-cases \
+        eco-model-check
 
 -include eco/bench.mk
