@@ -334,3 +334,75 @@ findings and their fixes are listed below.
        still seen to fail. The bind script counts a gated register on its
        free clock with the gate's enable as its load.
      - ``make bench-cases`` in CI, ``make activity activity-cases``
+
+5 Release 2.1 Work Order
+========================
+
+The work order of release 2.1, which removes the shift and capture hold
+miss that the fill caused in release 2.0, was read against the project,
+the requirements and the recorded runs before it was issued. The findings
+and their fixes are listed below, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With the new ``ID`` in rtl/, ``make signoff`` synthesizes and places
+       the block afresh, so the metal-fix method's base is no longer the
+       2.0 layout (final DEF sha256 119b6c59) and the release is not
+       metal-only.
+     - high
+     - Release 2.1 is an ECO. rtl/, the benches and the flow stay as in
+       2.0, ``make check-release-2p0`` holds the rebuilt final DEF to
+       119b6c59, the ``ID`` change is a patch in eco/ applied to a copy,
+       and signoff/difrx_eco.toml has its own ``[frozen]`` table and its
+       own TM2.c row.
+     - ``make eco-signoff``, in the whole sign-off
+   * - H2
+     - The ``ID`` is expected outside tb/ as well: the bad-ID copies under
+       tests/cases, the expected lines of the simulation checks, the
+       register bench and the model all hold 0x0200.
+     - high
+     - Every file that the ``ID`` touches is patched in the same patch set
+       (specification section 12.3), the simulation checks take the
+       expected value as a setting, and the bad input becomes 0xD1F0_0200,
+       stopped on the RTL and on the metal-fixed netlist.
+     - ``make eco-sim-checks``
+   * - H3
+     - Metal5 is at 35.46% against its minimum of 35%. In run fill-3 wider
+       keep-outs took it from 36.7% to 34.0% and lowered shift hold, so
+       blanket keep-outs can break density without raising hold.
+     - medium
+     - The ECO takes fill off the one net that the cause measurement names
+       (``scan_clock_west11461``) and reports every layer's density before
+       and after. Metal5 falls by 0.23 points to 35.23%.
+     - Runs fill-7 and fill-8, sign-off density rules
+   * - H4
+     - Per-endpoint margins measured on 2.0 do not fit a rebuilt layout,
+       whose synthesis, placement and trees are new and whose fill comes
+       after the ECO passes.
+     - medium
+     - Not needed: the metal-only fix met the target (run fill-8), so no
+       base-layer release was built. A later base-layer release must
+       measure the fill's clock delay on its own layout or mark the scan
+       clock's branches as clock wires for the fill.
+     - Run fill-8
+   * - H5
+     - The metal-fix method froze Metal5 and TopMetal1 and compared
+       against the checkout's own GDS, so a fill change there failed the
+       comparison, and a comparison against a refilled base proves nothing
+       about 2.0.
+     - medium
+     - The base keeps its fill settings, so the checkout's base GDS is
+       2.0's. The ECO's comparison (``make eco-compare``) allows changed
+       fill on Metal1 to TopMetal1 and changed wires only on Metal1 to
+       Metal4 and Via1 to Via3. Cells, placement and every layer below
+       Metal1 must be equal, and bad copies with a moved Metal5 wire or
+       moved Activ fill are stopped.
+     - ``make eco-compare eco-compare-cases``
