@@ -275,11 +275,17 @@ metal-eco-cases:
 	$(METAL_ECO_MAKE) metal-eco-layout metal-eco-equiv metal-eco-gds metal-eco-compare metal-eco-clock-report \
 	  METAL_ECO_CHANGES=$(METAL_ECO_TEST_CHANGES) METAL_ECO_BUILD=$(METAL_ECO_TEST)
 	$(call metal_eco_masks_check,$(METAL_ECO_TEST_REPORTS)/gds_changed_layers.txt)
-# A change that alters the function, and a short in the routed DEF
+# A change that alters the function, a changed net that the router leaves
+# open, and a short in the routed DEF
 	$(call expect_failure,$(METAL_ECO_BAD)/function_change.log,NOT-EQUIVALENT, \
 	  $(METAL_ECO_MAKE) metal-eco-equiv METAL_ECO_CHANGES=$(METAL_ECO_LISTS)/function_change.txt \
 	    METAL_ECO_BUILD=$(METAL_ECO_BAD)/function_change)
 	$(call equiv_refuted,$(METAL_ECO_BAD)/function_change/equiv/layout,$(METAL_ECO_TEST_OUTPUT))
+	$(DEF_CHANGE) clock-special $(METAL_ECO_TEST_RESULTS)/signal.def $(METAL_ECO_BAD)/clock_special.def
+	$(call expect_failure,$(METAL_ECO_BAD)/open_net.log,is open after routing, \
+	  $(METAL_ECO_MAKE) metal-eco-layout METAL_ECO_CHANGES=$(METAL_ECO_TEST_CHANGES) \
+	    METAL_ECO_BUILD=$(METAL_ECO_BAD)/open_net METAL_ECO_SIGNAL_DEF=$(METAL_ECO_BAD)/clock_special.def \
+	    METAL_ECO_CHANGED_NETS=$(METAL_ECO_TEST_RESULTS)/changed_nets.txt -o $(METAL_ECO_BAD)/clock_special.def)
 	$(DEF_CHANGE) wire-copied $(METAL_ECO_TEST_RESULTS)/routed.def $(METAL_ECO_BAD)/wire_copied.def
 	$(call expect_failure,$(METAL_ECO_BAD)/wire_copied.log,DRC violations in the changed layout, \
 	  $(METAL_ECO_MAKE) metal-eco-layout METAL_ECO_CHANGES=$(METAL_ECO_TEST_CHANGES) \

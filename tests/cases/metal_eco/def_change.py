@@ -5,7 +5,8 @@
 
 # Reads the DEF named second on the command line and writes the third, with
 # the change named first. Each change touches the first spare inverter, the
-# first signal pin or the first two routed nets.
+# first signal pin, the first two routed nets or the first clock net without
+# wires.
 
 import re
 import sys
@@ -59,6 +60,19 @@ elif change == "wire-copied":
         sys.exit("%s: no wire segment in the first routed net" % source)
     shorted = entries[1].replace("+ ROUTED", "+ ROUTED %s\n      NEW" % segment.group(1), 1)
     text = text.replace(entries[1], shorted, 1)
+
+# The first clock net without wires moved to the special nets, which the
+# router leaves as they are, so the net stays open
+elif change == "clock-special":
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    entries = [entry for entry in re.findall(r"^\s*- .*?;\n", nets.group(1), re.M | re.S)
+               if "+ USE CLOCK" in entry and "+ ROUTED" not in entry]
+    if not entries or not re.search(r"^SPECIALNETS \d+ ;\n", text, re.M):
+        sys.exit("%s has no clock net without wires, or no SPECIALNETS section" % source)
+    text = text.replace(entries[0], "", 1)
+    count("NETS", -1)
+    text = re.sub(r"^(SPECIALNETS \d+ ;\n)", lambda match: match.group(1) + entries[0], text, count=1, flags=re.M)
+    count("SPECIALNETS", 1)
 
 # The first signal pin 0.48 um along x
 elif change == "pin-moved":
