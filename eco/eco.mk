@@ -186,8 +186,18 @@ eco-checks: $(ECO_DEF) $(ECO_GDS) $(ECO_RTL_SOURCES) eco-views
 	$(ECO_LAYOUT_MAKE) clock-report check-utilization check-topmetal2 check-footprint scan-shift \
 	  scan-shift-cases capture-report
 
+# The metal-fix method's cases on the changed layout, whose test change the
+# method chooses on that layout
+ECO_METAL_CASES = $(ECO_BUILD)/metal-eco
+
+.PHONY: eco-metal-eco-cases
+eco-metal-eco-cases: $(ECO_DEF) $(ECO_GDS) $(ECO_UNFILLED_GDS) $(ECO_RTL_SOURCES)
+	$(MAKE) --no-print-directory metal-eco-cases METAL_ECO_BASE=$(basename $(ECO_DEF)) METAL_ECO_BASE_GDS=$(ECO_GDS) \
+	  METAL_ECO_BUILD=$(ECO_METAL_CASES) RTL_SOURCES="$(ECO_RTL_SOURCES)" \
+	  -o $(SYNTH_NETLIST) -o $(FINAL_DEF) -o $(FINAL_GDS) -o $(UNFILLED_GDS)
+
 eco-signoff-checks: check-release-2p0 eco-checks eco-equiv eco-equiv-cases eco-compare eco-compare-cases \
-                    eco-sim-checks
+                    eco-sim-checks eco-metal-eco-cases
 
 eco-signoff-run: $(ECO_GDS) eco-views eco-synth eco-sources
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
