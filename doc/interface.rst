@@ -70,7 +70,7 @@ addresses read 0 and ignore writes, and every access is acknowledged.
    =============  =============  ===  ===========  ======================================
    Address        Name           Acc  Reset        Function
    =============  =============  ===  ===========  ======================================
-   0x000          ID             RO   0xD1F0_0200  block identifier, [15:8] full-layer
+   0x000          ID             RO   0xD1F0_0201  block identifier, [15:8] full-layer
                                                    revision, [7:0] metal revision
    0x001          CTRL           RW   0            [0] RUN: starts playout and resampler
    0x002          STATUS         RW   0x1          [0] IDLE (RO), [1] PLAYING (RO),
@@ -124,7 +124,12 @@ listed below.
    1.1      0x01                 0x00            0xD1F0_0100
    1.2      0x01                 0x01            0xD1F0_0101
    2.0      0x02                 0x00            0xD1F0_0200
+   2.1      0x02                 0x01            0xD1F0_0201
    =======  ===================  ==============  ===========
+
+The reset value in the register table is that of release 2.1. The RTL of the
+checkout is that of 2.0 and reads 0xD1F0_0200, and release 2.1 takes its
+``ID`` through the metal change (specification, section 12.3).
 
 3 Ordering and Conflicts
 ========================

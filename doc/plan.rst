@@ -1204,3 +1204,94 @@ below.
    predictor and loop          8 and 5 cycles, as before
    latency
    ==========================  ==================================================
+
+
+12 Release 2.1
+==============
+
+Release 2.1 removes the hold miss that the metal fill caused in scan shift
+and capture in release 2.0, and sets the metal revision of ``ID`` to 0x01.
+It is a metal-only ECO on the final 2.0 layout (final DEF sha256 119b6c59),
+with the function, footprint and targets of 2.0.
+
+12.1 Cause
+----------
+
+With the fill, hold at the fast corner in shift and capture fell to 0.005
+ns (fill floating) and -0.015 ns (fill grounded) at 52 endpoints of the
+ingress on the ``clk_mac`` tree: the ``s_axis`` inputs and the
+return-toggle synchronizers (run fill-6). In shift and capture ``scan_clk``
+reaches the MAC clock multiplexer at the west edge through one net,
+``scan_clock_west11461``, 813 um on Metal5 and 525 um on Metal4, driven by
+the west branch's buffer that the clock-tree stage inserts (section 4).
+The DEF marks that net as a signal net, and the fill keeps clear only of
+clock nets, so fill lies beside it at the rules' spacing. The fill raises
+its capacitance from 0.109 to 0.374 pF (grounded), which delays the MAC
+branch by 0.17 ns against the ``clk_core`` branch, while the input budget in
+those modes counts from the mean ``scan_clk`` arrival, which the
+``clk_core`` tree sets. In func that net carries no clock, and the input
+budget counts from the ``clk_mac`` tree itself, so functional hold rises
+with the fill. With that one net's capacitance put back to its unfilled
+value, shift hold is 0.114 ns with the fill in either form (run fill-7).
+
+12.2 Choice of fix
+------------------
+
+The measurement names one net, so the fix is made where the fill is: the
+fill is taken off that net as off a clock trunk, 4.0 um on its own layers,
+3.0 um on the layers next to them and 2.0 um two layers off. That keeps
+every cell and wire of 2.0 and costs Metal5 0.23 points of density (35.46
+to 35.23%, against its minimum of 35%), so the metal-only release was tried
+first and met the target (run fill-8). No base-layer release was needed.
+A later full-layer release should mark the scan clock's branches as clock
+wires for the fill, or measure the fill's clock delay on its own layout
+(design review, H4).
+
+12.3 Change
+-----------
+
+The change has three parts, each a stage of the ECO (eco/eco.mk), applied
+to the rebuilt 2.0 layout after ``make check-release-2p0`` has found its
+final DEF equal to 119b6c59.
+
+- ``ID`` reads 0xD1F0_0201. Two spare cells of cluster 05, a NOR2 and an
+  inverter, OR the decoded ID read (``u_regs/_0386_``: a register read of
+  address 0x000, no write) into the next value of ``reg_rdata[0]``, ahead
+  of the hold buffer that drives its flop (eco/changes.txt). The changed
+  nets are routed on Metal2 to Metal4, and the fill of Metal1 to Metal4 is
+  redone by the metal-fix method.
+- The fill is taken off ``scan_clock_west11461`` (eco/fill_keepout.txt,
+  flow/fill_keepout.py). Whole fill shapes that reach into the keep-out go,
+  and no shape is added or moved.
+- The RTL, benches, model and the register bench take the new ``ID`` as
+  patches in eco/, applied to copies under build/eco/src.
+
+The patch set changes the files listed below. The simulation checks take
+the expected ``ID`` as a setting (``BLOCK_ID_HEX``), whose default stays
+0xd1f00200 for 2.0.
+
+.. table::
+
+   ====================================  =====================================
+   File                                  Change
+   ====================================  =====================================
+   rtl/difrx_regs.sv                     ``BLOCK_ID`` 32'hD1F0_0201
+   tb/difrx_tb.sv, tb/four_state_tb.sv   expected ``ID`` 32'hD1F0_0201
+   tests/bench/difrx_registers_tb.sv     expected ``ID`` 32'hD1F0_0201
+   model/difrx_model.py                  ``BLOCK_ID`` 0xD1F0_0201
+   model/test_model.py                   metal revision 1 in the ID test
+   ====================================  =====================================
+
+The bad input of the ``ID`` checks is 0xD1F0_0200: the released RTL against
+the patched benches (``make eco-bench-cases eco-four-state-cases``) and a
+copy of the changed netlist with the hold buffer's input put back on its
+2.0 net (``make eco-four-state-netlist-cases``), each stopped on the ``ID``.
+
+The changed layout is compared with the rebuilt 2.0 GDS layer by layer
+(``make eco-compare``): every cell in its place and every layer below
+Metal1 equal, wires and vias changed only on Metal1 to Metal4 and Via1 to
+Via3, and fill changed only on Metal1 to TopMetal1. Its netlist is proved
+equal to the patched RTL, and the 2.0 layout unequal to it at
+``reg_rdata`` (``make eco-equiv eco-equiv-cases``). The ECO has its own
+sign-off configuration, signoff/difrx_eco.toml, with the same limits and a
+``[frozen]`` table against the 2.0 final DEF.
