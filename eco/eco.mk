@@ -173,13 +173,19 @@ ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) -o $(FINAL_DE
                     SIM_BUILD=$(ECO_BUILD)/simchk SCAN_CHAIN_LIST=$(ECO_RESULTS)/scan_chains.txt \
                     RTL_SOURCES="$(ECO_RTL_SOURCES)"
 
-.PHONY: eco-views eco-checks eco-fill-timing eco-signoff-checks eco-signoff-run eco-signoff
+.PHONY: eco-views eco-checks eco-fill-timing eco-signoff-checks eco-signoff-run eco-signoff eco-readme-image
 eco-views: $(ECO_DEF) $(ECO_GDS)
 	$(ECO_LAYOUT_MAKE) views views-check
 
 # The fill's effect on the changed layout, measured as for 2.0
 eco-fill-timing: $(ECO_DEF) $(ECO_GDS) $(ECO_UNFILLED_GDS) eco-views
 	$(ECO_LAYOUT_MAKE) fill-timing fill-paths FILL_TIMING=$(ECO_BUILD)/fill-timing
+
+# The README's picture is generated from the changed GDS and committed.
+eco-readme-image: $(ECO_GDS) flow/routed_image.py
+	mkdir -p doc/images $(ECO_LOGS)
+	GDS_FILE=$(ECO_GDS) IMAGE_FILE=doc/images/difrx_routed.png IMAGE_WIDTH=640 \
+	  klayout -zz -r flow/routed_image.py > $(ECO_LOGS)/readme_image.log 2>&1
 
 # Every own check of release 2.1 that the whole sign-off runs
 eco-checks: $(ECO_DEF) $(ECO_GDS) $(ECO_RTL_SOURCES) eco-views
