@@ -106,8 +106,8 @@ nets marked ``USE CLOCK`` (4.0, 3.0 and 2.0 um from a trunk net), so it
 filled beside this 1.3 mm run at the rules' 0.42 um, in the 85 of 110 Metal5
 tiles that the density needs near the wires. The ``clk_mac`` tree's nets,
 marked ``USE CLOCK``, gain 3 to 17% only. The scan clock's branch to the
-``clk_core`` multiplexer (``scan_clock_core*``, 11 um) gains nothing of
-note.
+``clk_core`` multiplexer (``scan_clock_core*``, three nets of 3 to 7 um,
+marked ``USE SIGNAL``) gains 0.02 to 0.14 fF a net, since it is short.
 
 With the capacitance of ``scan_clock_west11461`` alone put back to its
 unfilled value in the grounded and floating SPEFs of fill-6, shift hold at
