@@ -230,6 +230,45 @@ must still hold every TopMetal1 supply pin within 23.26 mV of the supply
 (section 1.1). The scan chains keep their lengths, and every gate passes
 ``scan_clk`` while ``scan_en`` is 1 (section 5).
 
+1.7 Release 2.1
+---------------
+
+Release 2.1 is release 2.0 with a metal-only change, so it takes 2.0's
+place on the chip with no change there: the same outline, signal pins,
+supply pins, cells and placement, and the footprint of release 1.2 (``make
+check-footprint``, run signoff-14). The chip sees the two changes listed
+below.
+
+.. table::
+
+   ======================  ==============================  ==============================
+   Item                    Release 2.0                     Release 2.1
+   ======================  ==============================  ==============================
+   ``ID``                  0xD1F0_0200                     0xD1F0_0201, metal revision
+                                                           0x01
+   fill round the scan     at the rules' 0.42 um beside    none within 4.0 um on its own
+   clock's branch to the   ``scan_clock_west11461``        layers, 3.0 um on the next
+   MAC clock multiplexer                                   and 2.0 um two layers off
+   Metal5 global density   35.46%                          35.23%
+   scan shift and capture  -0.015 ns (run fill-6)          0.114 ns (run fill-9)
+   hold with the fill,
+   grounded, fast
+   spare cells             825 free                        823 free: ``spare_05_nor2_0``
+                                                           and ``spare_05_inv_0`` taken
+   ======================  ==============================  ==============================
+
+The ``ID`` change ORs the decoded read of address 0x000 into the next value
+of ``reg_rdata[0]`` through two spare cells, on new wires of Metal2 to
+Metal4, so software that reads ``ID`` sees metal revision 0x01 and nothing
+else changes at the ports. The views, timing models and SPEF of 2.1 are
+those of its changed layout (``make eco-views``). Their insertion delays,
+latencies and slacks equal 2.0's to the figures' last digit (runs
+signoff-13 and signoff-14), since the change adds two gates on a register
+port path of ``clk_div4``. The chip's own fill must still keep out of the
+block's outline up to TopMetal1 (section 1.2), and TopMetal2 over the block
+stays the chip's. The spare-cell list of 2.1 marks the two taken cells as
+used.
+
 2 Divider Sync
 ==============
 
@@ -426,9 +465,10 @@ layout are listed in run record signoff-5.
 ================
 
 The views of the routed block are built with ``make views``, which ``make
-views-check`` checks. The main branch builds those of release 2.0, and the
-views of releases 1.0 to 1.2 are built from their own commits (README,
-release table). The files handed over are listed below.
+views-check`` checks. The main branch builds those of release 2.0 in
+build/views and those of release 2.1, its ECO, in build/eco/views (``make
+eco-views``). The views of releases 1.0 to 1.2 are built from their own
+commits (README, release table). The files handed over are listed below.
 
 .. table::
 

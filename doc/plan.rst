@@ -1295,3 +1295,29 @@ equal to the patched RTL, and the 2.0 layout unequal to it at
 ``reg_rdata`` (``make eco-equiv eco-equiv-cases``). The ECO has its own
 sign-off configuration, signoff/difrx_eco.toml, with the same limits and a
 ``[frozen]`` table against the 2.0 final DEF.
+
+12.4 Measured result
+--------------------
+
+Release 2.1 meets the targets of the work order as listed below.
+
+.. table::
+
+   ==========================  ==================================================
+   Target                      Result
+   ==========================  ==================================================
+   hold with the fill, fast,   0.114 ns with the fill floating and grounded in
+   func, shift and capture     shift and capture, 0.093 ns in func (run fill-9)
+   setup with the fill         0.508 ns in func at the slow corner, 13.49 ns in
+                               shift and capture (run fill-9)
+   clock windows with the      every sink 0.105 ns or more inside its window
+   fill
+   latency difference with     0.451 ns
+   the fill
+   density                     every rule but TM2.c, Metal5 at 35.23%
+                               (run signoff-14)
+   power                       21.996 mW against the goal of 35.0 mW
+   footprint                   outline and pins equal to release 1.2's
+   other figures of 2.0        unchanged: slacks, insertion delays, skew,
+                               latency difference and drop of signoff-13
+   ==========================  ==================================================

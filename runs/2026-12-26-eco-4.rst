@@ -4,7 +4,7 @@ Run eco-4: first sign-off of the release 2.1 ECO
 
 ``make eco-signoff-run`` ran signoff/difrx_eco.toml once in the working
 build, on the ECO's layout of commit 0f195e6 (changed DEF sha256
-d42c37ea, GDS e455ff5e), in 34 min 5 s at 8 threads. The ECO's layout,
+d42c37ea), in 34 min 5 s at 8 threads. The ECO's layout,
 views and synthesized patched RTL had been made with ``make eco-layout
 eco-views eco-synth`` the hour before, and ``make eco-equiv
 eco-equiv-cases eco-compare eco-compare-cases eco-checks`` passed on it.

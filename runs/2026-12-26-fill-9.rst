@@ -4,7 +4,7 @@ Run fill-9: the fill of release 2.1, measured
 
 ``make -j4 eco-fill-timing`` measured the fill of the release 2.1 layout in
 the working build: the ECO's changed DEF (sha256 d42c37ea) with its final
-GDS (sha256 e455ff5e), in which the metal-fix method has redone the fill of
+GDS, in which the metal-fix method has redone the fill of
 Metal1 to Metal4 around the two changed spare cells and the fill's own stage
 has taken the fill off ``scan_clock_west11461``. Both GDS files were
 extracted again, since the ECO changed wires, side by side in 48 minutes,

@@ -53,3 +53,9 @@ signoff-13,signoff,0.631,0.000,0.078,0,1,2010406,"whole run from a clean clone o
 power-2,power,,,,,,2010406,"breakdown of signoff-13's 21.996 mW (28cd2bc): flops 9.52 (clock pins 6.69), tree buffers 5.66 (1,020 behind register gates at 0.48), register gates 0.19, logic 4.19, repair 1.09, SRAMs 1.32; measured saving of the 95 gates 21.18 mW against an estimate of 15.10 to 20.29, no change off by a quarter"
 fill-6,fill,0.506,0.000,-0.015,,,2010406,"fill of release 2.0 (final DEF 119b6c59): +17.9% floating, +20.2% grounded; every sink at least 0.105 ns inside its window with the fill; latency difference 0.451 ns; func setup 0.506 ns grounded, prod45 0.745 ns; shift and capture hold at the fast corner 0.005 ns floating and -0.015 ns grounded into the ingress (listed miss)"
 release-6,release,0.631,0.000,0.078,0,1,2010406,"signoff run --release on 28cd2bc in the clone of signoff-13, 14 min 58 s: SIGNOFF FAIL on drc (TM2.c) alone, 29 passed, record 18 of 18; release 2.0 handed off without sign-off"
+fill-7,fill,0.506,0.000,-0.015,,,2010406,"cause of the scan hold miss on the 2.0 layout (119b6c59), from fill-6's extractions: scan_clock_west11461, scan_clk's branch to the MAC clock multiplexer, is a signal net in the DEF, filled beside at 0.42 um, 0.109 to 0.374 pF grounded; the MAC branch 0.17 ns later than the clk_core branch; with that net unfilled, shift hold 0.114 ns"
+fill-8,fill,0.508,0.000,0.114,,,2010406,"fill kept off scan_clock_west11461 on the 2.0 layout (4.0, 3.0, 2.0 um): shift and capture hold at the fast corner 0.114 ns floating and grounded, func hold 0.093 ns, every sink 0.105 ns inside its window, latency difference 0.451 ns; Metal5 35.46 to 35.23%; metal-only fix chosen"
+fill-9,fill,0.508,0.000,0.114,,,2010406,"fill of the release 2.1 layout (ECO DEF d42c37ea): +17.82% floating, +20.07% grounded; shift and capture hold 0.114 ns, func hold 0.093 ns, func setup 0.508 ns grounded; latency difference 0.451 ns"
+eco-4,signoff,0.631,0.000,0.078,0,1,2010406,"first whole sign-off of the 2.1 ECO configuration in the working build, 34 min 5 s: SIGNOFF FAIL, 29 passed, drc open on TM2.c alone, record failed with no rows for difrx_eco (recorded in 66c20b7)"
+signoff-14,signoff,0.631,0.000,0.078,0,1,2010406,"whole run from a clean clone of b48aabd, 119 min 12 s, status 0: the 2.0 layout rebuilt (final DEF 119b6c59, SIGNOFF OPEN, 28 passed) and the release 2.1 ECO made on it (ECO DEF d42c37ea, SIGNOFF OPEN, 29 passed), each with drc open on TM2.c alone; every own check passed, the metal-fix method's cases on both layouts among them"
+release-7,release,0.631,0.000,0.078,0,1,2010406,"signoff run signoff/difrx_eco.toml --release on b48aabd in the clone of signoff-14, 14 min 3 s: SIGNOFF FAIL on drc (TM2.c) alone, 29 passed, record 18 of 18; release 2.1 handed off without sign-off"
