@@ -3,6 +3,15 @@
 # -----------------------------------------------------------------------------
 
 include flow/config.mk
+
+# The level that this make builds: the block (difrx) or the derivative
+# (difrx_m4), whose settings are read after the block's
+LEVEL          ?= difrx
+LEVEL_CONFIG    = $(if $(filter difrx_m4,$(LEVEL)),m4/config.mk)
+ifneq ($(LEVEL_CONFIG),)
+include $(LEVEL_CONFIG)
+endif
+
 include flow/spares.mk
 include tools/tools.mk
 
@@ -17,9 +26,10 @@ SIGNOFF        ?= signoff
 # =============================================================================
 
 FLOW_BUILD     ?= build/flow
-RTL_SOURCES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE    ?= design.json
+RTL_SOURCES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
-export SDC_FILE      = constraints/func.sdc
+export SDC_FILE     ?= constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
 export CAPTURE_SDC_FILE = constraints/capture.sdc
 export SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
@@ -63,7 +73,7 @@ LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
 # =============================================================================
 
 # Every variable that flow/config.mk names is a setting of the flow.
-FLOW_SETTINGS := $(filter $(.VARIABLES),$(file <flow/config.mk))
+FLOW_SETTINGS := $(filter $(.VARIABLES),$(file <flow/config.mk) $(if $(LEVEL_CONFIG),$(file <$(LEVEL_CONFIG))))
 
 # A stamp holds the sha256 of its prerequisites and the values of the flow's
 # settings, and is rewritten only when that text changes. A target that
@@ -86,7 +96,7 @@ include flow/power.mk
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST).sha256: $(RTL_SOURCES) $(SDC_FILE) $(SYNTH_SCRIPT) design.json
+$(SYNTH_NETLIST).sha256: $(RTL_SOURCES) $(SDC_FILE) $(SYNTH_SCRIPT) $(DESIGN_FILE)
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	$(call synthesize,$@,$(FLOW_BUILD)/synth)
 
@@ -94,7 +104,8 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 # Layout
 # =============================================================================
 
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/load.tcl flow/tracks.tcl flow/macros.tcl \
+FLOORPLAN_TCL    ?= flow/floorplan.tcl
+FLOORPLAN_SCRIPTS ?= flow/floorplan.tcl flow/load.tcl flow/tracks.tcl flow/macros.tcl \
                     flow/pins.tcl flow/scan_swap.tcl $(PDN_TCL) flow/supply_check.tcl \
                     $(FOOTPRINT_RECORD)
 PLACE_SCRIPTS     = flow/place.tcl flow/load.tcl flow/spare_cells.tcl flow/spares.mk \
@@ -107,7 +118,7 @@ image: $(PLACED_IMAGE)
 
 $(FLOORPLAN_DEF).sha256: $(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
 $(FLOORPLAN_DEF): $(FLOORPLAN_DEF).sha256
-	$(call layout,flow/floorplan.tcl,$(FLOW_LOGS)/floorplan.log)
+	$(call layout,$(FLOORPLAN_TCL),$(FLOW_LOGS)/floorplan.log)
 
 $(PLACED_DEF).sha256: $(FLOORPLAN_DEF) $(SDC_FILE) $(PLACE_SCRIPTS)
 $(PLACED_DEF): $(PLACED_DEF).sha256
@@ -241,7 +252,7 @@ check-floorplan-cases:
 	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --config flow/config.mk
 
 early: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 # Layout checks of the routed block
 UTILIZATION_MAX = 65
@@ -618,14 +629,14 @@ signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
                 loop-settling loop-settling-rtl capture-report metal-eco-cases
 
 signoff-run: $(LAYOUT_GDS) views
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Lock, design, bench, coverage and mutants of the sign-off command, in a folder of
 # their own so that a whole sign-off run elsewhere keeps its reports
 .PHONY: ci-function
 ci-function:
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-function-$(LEVEL)
 
 # =============================================================================
 # Fill and timing
@@ -875,3 +886,10 @@ include flow/metal_eco.mk
 
 # Release 2.1, a metal-only ECO on the final layout
 include eco/eco.mk
+
+# =============================================================================
+# Derivative
+# =============================================================================
+
+# The derivative difrx_m4, with four 1024x32 reorder-buffer macros
+include m4/m4.mk

@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# config.mk  Layout settings of the derivative difrx_m4
+# -----------------------------------------------------------------------------
+
+# Read after flow/config.mk, whose settings stand unless they are set here.
+
+# =============================================================================
+# Design and kit
+# =============================================================================
+
+DESIGN_FILE             = m4/design.json
+export ROB_MACRO        = RM_IHPSG13_2P_1024x32_c2_bm_bist
+export SDC_FILE         = constraints/m4/func.sdc
+
+# =============================================================================
+# Build folders
+# =============================================================================
+
+M4_BUILD                = build/m4
+FLOW_BUILD              = $(M4_BUILD)/flow
+export SYNTH_NETLIST    = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
+VIEWS_DIR               = $(M4_BUILD)/views
+SIM_BUILD               = $(M4_BUILD)/simchk
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The outline is the derivative's own, sized at RTL freeze from its first
+# synthesis. Its footprint record is written from the first layout.
+export OUTLINE_RECORD   = m4/outline.txt
+export FOOTPRINT_RECORD = doc/footprint/difrx_m4.txt
+FLOORPLAN_TCL           = flow/m4/floorplan.tcl
+FLOORPLAN_SCRIPTS       = flow/m4/floorplan.tcl flow/load.tcl flow/tracks.tcl flow/m4/macros.tcl \
+                          flow/m4/pins.tcl flow/scan_swap.tcl $(PDN_TCL) flow/supply_check.tcl \
+                          $(OUTLINE_RECORD)
