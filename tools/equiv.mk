@@ -28,7 +28,7 @@ EQUIV_REMOVED   = scan_out
 
 EQUIV_COMMA     = ,
 EQUIV_CLOCKS    = $(shell $(PYTHON) -c 'import json; \
-                    print(", ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+                    print(", ".join(c["port"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"]))')
 EQUIV_LIBERTY   = $(subst ' ','$(EQUIV_COMMA) ',$(patsubst %,'%',$(strip $(SLOW_LIB_FILES))))
 
 # $(call equiv_job,FOLDER)
@@ -79,7 +79,7 @@ endef
 # Synthesized netlist
 # =============================================================================
 
-$(EQUIV_SYNTH)/in/ref.v.sha256: $(RTL_SOURCES) design.json
+$(EQUIV_SYNTH)/in/ref.v.sha256: $(RTL_SOURCES) $(DESIGN_FILE)
 $(EQUIV_SYNTH)/in/ref.v: $(EQUIV_SYNTH)/in/ref.v.sha256
 	$(call equiv_reference,$(EQUIV_SYNTH),)
 
@@ -91,7 +91,7 @@ $(EQUIV_SYNTH)/in/net.v: $(SYNTH_NETLIST)
 # Layout netlist
 # =============================================================================
 
-$(EQUIV_LAYOUT)/in/ref.v.sha256: $(RTL_SOURCES) design.json
+$(EQUIV_LAYOUT)/in/ref.v.sha256: $(RTL_SOURCES) $(DESIGN_FILE)
 $(EQUIV_LAYOUT)/in/ref.v: $(EQUIV_LAYOUT)/in/ref.v.sha256
 	$(call equiv_reference,$(EQUIV_LAYOUT),$(EQUIV_REMOVED))
 
@@ -107,7 +107,7 @@ $(EQUIV_LAYOUT)/in/net.v: $(EQUIV_LAYOUT)/in/net.v.sha256
 # Targets
 # =============================================================================
 
-$(EQUIV_SYNTH)/job.yaml.sha256 $(EQUIV_LAYOUT)/job.yaml.sha256: $(EQUIV_JOB) design.json
+$(EQUIV_SYNTH)/job.yaml.sha256 $(EQUIV_LAYOUT)/job.yaml.sha256: $(EQUIV_JOB) $(DESIGN_FILE)
 $(EQUIV_SYNTH)/job.yaml $(EQUIV_LAYOUT)/job.yaml: %: %.sha256
 	$(call equiv_job,$(@D))
 

@@ -99,7 +99,7 @@ scan-shift-cases: $(LAYOUT_DEF) $(SIM_CELLS) $(SCAN_BENCH) tests/cases/scan/brea
 # Four-state reset
 # =============================================================================
 
-FOUR_STATE_BENCH = tb/four_state_tb.sv
+FOUR_STATE_BENCH ?= tb/four_state_tb.sv
 FOUR_STATE_LOG   = $(SIM_BUILD)/four_state.log
 FOUR_STATE_CASES = $(SIM_BUILD)/four-state-cases
 FOUR_STATE_RTL   = $(FOUR_STATE_CASES)/state_unreset
@@ -155,7 +155,8 @@ four-state-netlist: $(LAYOUT_DEF) $(SIM_CELLS) $(FOUR_STATE_BENCH)
 # Testbench runs outside CI
 # =============================================================================
 
-BENCH_FILES      = $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv
+BENCH_TB         ?= tb/difrx_tb.sv
+BENCH_FILES      = $(SIM_MODELS) $(RTL_SOURCES) $(BENCH_TB)
 BENCH_LOGS       = $(SIM_BUILD)/bench
 BENCH_CASES      = $(SIM_BUILD)/bench-cases
 RESET_CROSSINGS  = handover reject return stream_id register coef
@@ -191,7 +192,7 @@ endef
 RESET_SWEEPS     = $(addprefix reset-sweep-,$(RESET_CROSSINGS))
 RANDOM_STARTS    = $(foreach seed,$(RANDOM_SEEDS),$(addprefix random-start-$(seed)-,$(RANDOM_TESTS)))
 BENCH_TESTS     := $(patsubst +test=%,%,$(shell $(PYTHON) -c \
-                     'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
+                     'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))'))
 LATENCY_RUNS     = $(addprefix latency-,$(BENCH_TESTS))
 
 .PHONY: reset-sweeps $(RESET_SWEEPS) late-saturation random-start $(RANDOM_STARTS) bench-latency \
@@ -297,7 +298,7 @@ release_1p1_coef_arguments    = +test=coef
 release_1p1_coef_reason       = expected 0x00000012 after the register checks
 
 # LOOP_KP with bit 15 stuck at 0, run in the register bench
-REGISTER_BENCH                = tests/bench/difrx_registers_tb.sv
+REGISTER_BENCH               ?= tests/bench/difrx_registers_tb.sv
 loop_kp_bit15_patch           = tests/cases/bench/loop_kp_bit15.patch
 loop_kp_bit15_arguments       = +test=registers
 loop_kp_bit15_reason          = LOOP_KP reads 0x00007fff, expected 0x0000ffff after writing 0xffffffff to LOOP_KP
@@ -317,13 +318,13 @@ $(foreach name,$(BENCH_CASE_NAMES) $(REGISTER_CASE_NAMES),$(foreach field,patch 
 bench-cases: bench-clamp $(BENCH_CASE_RUNS) $(REGISTER_CASE_RUNS)
 	@echo "bench cases: the clamp run passed and $(words $(BENCH_CASE_NAMES) $(REGISTER_CASE_NAMES)) bad copies were stopped"
 
-$(BENCH_CASE_RUNS): bench-case-%: $(SIM_CELLS) tb/difrx_tb.sv $(sort $(foreach name,$(BENCH_CASE_NAMES),$($(name)_patch)))
+$(BENCH_CASE_RUNS): bench-case-%: $(SIM_CELLS) $(BENCH_TB) $(sort $(foreach name,$(BENCH_CASE_NAMES),$($(name)_patch)))
 	rm -rf $(BENCH_CASES)/$* $(BENCH_CASES)/$*.log
 	mkdir -p $(BENCH_CASES)/$*
 	cp --parents $(RTL_SOURCES) $(BENCH_CASES)/$*
 	patch -s -p1 -d $(BENCH_CASES)/$* < $($*_patch)
 	$(call bench_fail,$(BENCH_CASES)/$*.log, \
-	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/$*/,$(RTL_SOURCES)) tb/difrx_tb.sv $($*_arguments), \
+	  $(SIM_MODELS) $(addprefix $(BENCH_CASES)/$*/,$(RTL_SOURCES)) $(BENCH_TB) $($*_arguments), \
 	  $($*_reason))
 
 # The register bench is a top of its own and needs no probes.
@@ -343,7 +344,7 @@ $(REGISTER_CASE_RUNS): bench-case-%: $(SIM_CELLS) $(REGISTER_BENCH) $(foreach na
 ACTIVITY_DIR     = $(SIM_BUILD)/activity
 ACTIVITY_CASES   = $(SIM_BUILD)/activity-cases
 ACTIVITY_SCOPE   = difrx_tb.dut
-ACTIVITY_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ACTIVITY_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 ACTIVITY_RUN     = +test=workload +period_ns=$(ACTIVITY_PERIOD)
 ACTIVITY_MONITOR = tb/activity_monitor.sv
 ACTIVITY_MAP     = $(ACTIVITY_DIR)/activity_map.json
@@ -372,12 +373,12 @@ macro_tables     = $(PYTHON) scripts/macro_activity.py --map $(ACTIVITY_MAP) --l
 activity: $(SIM_CELLS) $(ACTIVITY_MONITOR) $(ACTIVITY_SCRIPTS) tools/register_fates.tcl
 	rm -rf $(ACTIVITY_DIR)
 	mkdir -p $(ACTIVITY_DIR)
-	$(call activity_binds,design.json,$(ACTIVITY_DIR))
+	$(call activity_binds,$(DESIGN_FILE),$(ACTIVITY_DIR))
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_SOURCES="$(RTL_SOURCES)" REGISTER_FATES=$(ACTIVITY_FATES) \
 	$(GATESYN) tools/register_fates.tcl > $(ACTIVITY_DIR)/register_fates.log 2>&1 \
 	  || { tail -20 $(ACTIVITY_DIR)/register_fates.log; exit 1; }
 	$(call sim_pass,difrx_tb,$(ACTIVITY_LOG), \
-	  $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv $(ACTIVITY_MONITOR) $(ACTIVITY_DIR)/activity_binds.sv \
+	  $(SIM_MODELS) $(RTL_SOURCES) $(BENCH_TB) $(ACTIVITY_MONITOR) $(ACTIVITY_DIR)/activity_binds.sv \
 	  $(ACTIVITY_RUN), ^BENCH PASS$$)
 	$(call register_tables,$(ACTIVITY_LOG),$(ACTIVITY_DIR))
 	$(call macro_tables,$(ACTIVITY_LOG),$(ACTIVITY_DIR))
