@@ -43,3 +43,6 @@ ifneq ($(LEVEL),difrx_m4)
 m4-%: FORCE
 	$(M4_MAKE) $*
 endif
+
+# Simulation checks of the derivative
+include m4/bench.mk
