@@ -32,6 +32,9 @@ RTL_SOURCES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 export SDC_FILE     ?= constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
 export CAPTURE_SDC_FILE = constraints/capture.sdc
+MODE_SDC_func        = $(SDC_FILE)
+MODE_SDC_shift       = $(SHIFT_SDC_FILE)
+MODE_SDC_capture     = $(CAPTURE_SDC_FILE)
 export SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export FLOW_RESULTS  = $(FLOW_BUILD)/results
 export FLOW_REPORTS  = $(FLOW_BUILD)/reports
@@ -221,10 +224,11 @@ $(UNFILLED_GDS): $(UNFILLED_GDS).sha256
 # cell. The fill script finds the kit's layers by name in its layer map, and
 # the clock nets, which the fill keeps clear of, in the routed DEF.
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+FILL_DEF            ?= $(FINAL_DEF)
 
-$(FINAL_GDS).sha256: $(UNFILLED_GDS) $(FINAL_DEF) flow/fill.py
+$(FINAL_GDS).sha256: $(UNFILLED_GDS) $(FILL_DEF) flow/fill.py
 $(FINAL_GDS): $(FINAL_GDS).sha256
-	GDS_FILE=$(UNFILLED_GDS) DEF_FILE=$(FINAL_DEF) FILLED_GDS_FILE=$@ LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) \
+	GDS_FILE=$(UNFILLED_GDS) DEF_FILE=$(FILL_DEF) FILLED_GDS_FILE=$@ LAYER_PROPERTIES=$(KIT_LAYER_PROPERTIES) \
 	  klayout -zz -r flow/fill.py > $(FLOW_LOGS)/fill.log 2>&1 || { tail -20 $(FLOW_LOGS)/fill.log; exit 1; }
 
 $(ROUTED_IMAGE).sha256: $(FINAL_GDS) flow/routed_image.py
@@ -483,11 +487,11 @@ $(VIEW_CHIP_SDC): $(VIEW_CHIP_SDC).sha256
 # Stand-alone constraints of each mode at each corner, in which the port
 # budgets' reference registers are replaced by their clock arrivals
 define view_sdc_rule
-$(VIEWS_DIR)/$(1)_$(2).sdc.sha256: constraints/$(1).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
+$(VIEWS_DIR)/$(1)_$(2).sdc.sha256: $(MODE_SDC_$(1)) $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
                                    $(VIEW_NETLIST) scripts/write_standalone_sdc.tcl
 $(VIEWS_DIR)/$(1)_$(2).sdc: $(VIEWS_DIR)/$(1)_$(2).sdc.sha256
 	mkdir -p $(VIEWS_DIR)/work $(VIEWS_DIR)/logs
-	VIEW_CORNER=$(2) VIEW_SOURCE_SDC=constraints/$(1).sdc VIEW_OUTPUT_SDC=$$@ \
+	VIEW_CORNER=$(2) VIEW_SOURCE_SDC=$(MODE_SDC_$(1)) VIEW_OUTPUT_SDC=$$@ \
 	VIEW_LIB_FILES="$(call view_libraries,$(2))" VIEW_NETLIST=$(VIEW_NETLIST) \
 	VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef VIEW_SLACKS=$(VIEWS_DIR)/work/$(1)_$(2).slacks \
 	  $(VIEW_STA) scripts/write_standalone_sdc.tcl > $(VIEWS_DIR)/logs/$(1)_$(2)_sdc.log 2>&1 \
@@ -730,11 +734,11 @@ $(FILL_TIMING)/fill_capacitance.rpt $(FILL_SPEFS) &: $(FILL_TIMING)/unfilled/$(D
 
 # $(call fill_sta_rule,MODE,CORNER,KIND,SPEF)
 define fill_sta_rule
-$(FILL_TIMING)/sta/$(1)_$(2)_$(3).txt: $(4) $(FILL_TIMING)/fill_capacitance.rpt constraints/$(1).sdc \
+$(FILL_TIMING)/sta/$(1)_$(2)_$(3).txt: $(4) $(FILL_TIMING)/fill_capacitance.rpt $(MODE_SDC_$(1)) \
                                        $(VIEW_NETLIST) scripts/fill_timing.tcl
 	mkdir -p $(FILL_TIMING)/sta
 	FILL_CORNER=$(2) FILL_REPORT=$$@ FILL_LIB_FILES="$(call view_libraries,$(2))" \
-	FILL_NETLIST=$(VIEW_NETLIST) FILL_SDC=constraints/$(1).sdc FILL_SPEF=$(4) \
+	FILL_NETLIST=$(VIEW_NETLIST) FILL_SDC=$(MODE_SDC_$(1)) FILL_SPEF=$(4) \
 	FILL_FAMILY_NAME=$(FILL_FAMILY_NAME) FILL_FAMILY_PATTERN='$(FILL_FAMILY_PATTERN)' \
 	  $(VIEW_STA) scripts/fill_timing.tcl > $(FILL_TIMING)/sta/$(1)_$(2)_$(3).log 2>&1 \
 	  || { grep -v ^Warning $(FILL_TIMING)/sta/$(1)_$(2)_$(3).log | tail -20; exit 1; }
@@ -792,7 +796,7 @@ FILL_PATH_REPORTS   = $(foreach mode,$(FILL_PATH_MODES),$(foreach kind,$(FILL_KI
 
 # $(call fill_path_session,MODE,SPEF,REPORT,SETTINGS)
 fill_path_session = $(4) FILL_CORNER=$(FILL_PATH_CORNER) FILL_LIB_FILES="$(FAST_LIB_FILES)" \
-  FILL_NETLIST=$(VIEW_NETLIST) FILL_SDC=constraints/$(1).sdc FILL_SPEF=$(2) FILL_PATHS_REPORT=$(3) \
+  FILL_NETLIST=$(VIEW_NETLIST) FILL_SDC=$(MODE_SDC_$(1)) FILL_SPEF=$(2) FILL_PATHS_REPORT=$(3) \
   $(VIEW_STA) scripts/fill_paths.tcl > $(basename $(3)).log 2>&1 \
   || { grep -v ^Warning $(basename $(3)).log | tail -20; exit 1; }
 
@@ -807,7 +811,7 @@ $(FILL_PATHS)/endpoints.txt: $(FILL_TIMING)/fill_capacitance.rpt $(VIEW_NETLIST)
 	test -s $@
 
 define fill_path_rule
-$(FILL_PATHS)/$(1)_$(2).tsv: $(FILL_PATHS)/endpoints.txt $(FILL_TIMING)/fill_capacitance.rpt constraints/$(1).sdc
+$(FILL_PATHS)/$(1)_$(2).tsv: $(FILL_PATHS)/endpoints.txt $(FILL_TIMING)/fill_capacitance.rpt $(MODE_SDC_$(1))
 	$$(call fill_path_session,$(1),$$(call fill_path_spef,$(2)),$$@, \
 	  FILL_PATHS_ENDPOINTS=$(FILL_PATHS)/endpoints.txt FILL_PATHS_DETAIL=$(FILL_PATHS)/worst_$(1)_$(2).rpt)
 endef

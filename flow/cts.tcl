@@ -144,11 +144,14 @@ proc load_pins {net} {
 }
 
 # A tree of a few registers can be left unbuffered behind its root cell,
-# which sign-off takes for a missing tree.
+# which sign-off takes for a missing tree. A divider gate on the core
+# root's net is the root of its own tree and is kept as it is.
 foreach root [concat $core_mux $mac_mux [dict values $div_gates]] {
   set sinks {}
   foreach pin [load_pins [output_net $root]] {
-    if {![regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_name $cell] in $root_cells} continue
+    if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
       lappend sinks $pin
     }
   }
@@ -215,9 +218,25 @@ proc delay_line {root clock target name} {
     set inst [[ord::get_db_block] findInst $root]
     lassign [$inst getLocation] x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set cell [insert_buffer -buffer_cell $chosen -load_pins [load_pins [output_net $root]] \
+
+    # A divider gate that the tree builder left on the core root's net is
+    # under dont_touch, which the insertion refuses. The gate itself does
+    # not change, so the hold is lifted for the insertion alone.
+    set loads [load_pins [output_net $root]]
+    set held {}
+    foreach pin $loads {
+      set load_cell [get_cells -of_objects $pin]
+      if {[get_name $load_cell] in $::root_cells} {
+        lappend held $load_cell
+        unset_dont_touch $load_cell
+      }
+    }
+    set cell [insert_buffer -buffer_cell $chosen -load_pins $loads \
                 -buffer_name ${name}_delay -net_name ${name}_delayed \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 5}]]]
+    foreach load_cell $held {
+      set_dont_touch $load_cell
+    }
     lappend ::delay_cells $cell
     lappend line $cell
     estimate_parasitics -placement

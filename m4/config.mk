@@ -34,3 +34,11 @@ FLOORPLAN_TCL           = flow/m4/floorplan.tcl
 FLOORPLAN_SCRIPTS       = flow/m4/floorplan.tcl flow/load.tcl flow/tracks.tcl flow/m4/macros.tcl \
                           flow/m4/pins.tcl flow/scan_swap.tcl $(PDN_TCL) flow/supply_check.tcl \
                           $(OUTLINE_RECORD)
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+# The fill reads the final database with every net of the clock networks
+# marked as a clock net, the scan clock's branches included.
+FILL_DEF                = $(FLOW_RESULTS)/fill_clocks.def

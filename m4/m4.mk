@@ -32,6 +32,16 @@ $(M4_PATCHED_RTL): $(M4_BUILD)/sources.applied
 	test -f $@
 
 # =============================================================================
+# Fill
+# =============================================================================
+
+ifeq ($(LEVEL),difrx_m4)
+$(FILL_DEF).sha256: $(FINAL_DEF) flow/m4/clock_nets.tcl
+$(FILL_DEF): $(FILL_DEF).sha256
+	$(call layout,flow/m4/clock_nets.tcl,$(FLOW_LOGS)/clock_nets.log)
+endif
+
+# =============================================================================
 # The derivative's own make
 # =============================================================================
 
