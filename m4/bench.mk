@@ -243,3 +243,17 @@ m4-sim-checks: m4-bench four-state m4-register-bench m4-id-cases m4-model-check 
 	@echo "m4 sim checks: every run passed and every bad input was stopped"
 
 endif
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+.PHONY: m4-ci-function m4-ci
+
+m4-ci-function: m4-sources
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_m4.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-function-m4
+
+# The sign-off run comes first, so that make -j4 keeps to four cores.
+m4-ci: m4-ci-function
+	$(M4_MAKE) m4-sim-checks
