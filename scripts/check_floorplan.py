@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 """Check a placed difrx DEF and the layout settings against the floorplan.
 
+The level (--level) chooses the block's or the derivative's macro targets.
 Exit status 0 means every check passed, 1 that one failed and 2 that the
 check could not run.
 """
@@ -14,6 +15,7 @@ import os
 import re
 import sys
 import tomllib
+from dataclasses import dataclass
 from pathlib import Path
 
 # =============================================================================
@@ -22,10 +24,7 @@ from pathlib import Path
 
 UTILIZATION_PCT = 52
 ASPECT_MAX = 1.3
-CHANNEL_UM = 80.0
-ROB_MACRO = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 COEF_MACRO = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-ROB_COUNT = 8
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 SUPPLY_LAYER = "TopMetal1"
 SRAM_STRAP_LAYER = "Metal5"
@@ -50,19 +49,40 @@ PINS_SOUTH = {"N", "FN"}
 TOLERANCE_UM = 0.01
 
 
+@dataclass(frozen=True)
+class Level:
+    rob_macro: str
+    rob_count: int
+    arrangement: str
+    channel_um: float | None
+    die_area_goal: bool
+
+
+# The block's macros stand in facing pairs one channel apart, the
+# derivative's one at each core corner. Only the derivative's die is held to
+# the limits' die area, because the block's outline is the footprint
+# record's, which check-footprint compares.
+LEVELS = {
+    "difrx": Level("RM_IHPSG13_2P_512x32_c2_bm_bist", 8, "pairs", 80.0, False),
+    "difrx_m4": Level("RM_IHPSG13_2P_1024x32_c2_bm_bist", 4, "corners", None, True),
+}
+
+
 # =============================================================================
 # Settings
 # =============================================================================
 
-def read_make_settings(path):
-    """Variables of a make include, with $(NAME) and the environment expanded."""
+def read_make_settings(paths):
+    """Variables of make includes read in order, with $(NAME) and the
+    environment expanded."""
     raw = {}
-    text = Path(path).read_text().replace("\\\n", " ")
-    for line in text.splitlines():
-        line = line.split("#", 1)[0].strip()
-        match = re.match(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*[?:]?=\s*(.*)$", line)
-        if match:
-            raw[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        text = Path(path).read_text().replace("\\\n", " ")
+        for line in text.splitlines():
+            line = line.split("#", 1)[0].strip()
+            match = re.match(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*([?:]?)=\s*(.*)$", line)
+            if match and not (match.group(2) == "?" and match.group(1) in raw):
+                raw[match.group(1)] = match.group(3).strip()
 
     def expand(value, depth=0):
         if depth > 10:
@@ -206,14 +226,16 @@ class Checks:
         return not failed
 
 
-def check_settings(checks, settings, limits):
+def check_settings(checks, settings, limits, level):
     utilization = float(settings.get("CORE_UTILIZATION", "nan"))
     checks.expect("settings/utilization", utilization == UTILIZATION_PCT,
                   f"CORE_UTILIZATION {utilization:g} %, target {UTILIZATION_PCT} %")
     aspect = float(settings.get("CORE_ASPECT_MAX", "nan"))
     checks.expect("settings/aspect", aspect <= ASPECT_MAX, f"CORE_ASPECT_MAX {aspect:g}, at most {ASPECT_MAX}")
-    channel = float(settings.get("MACRO_CHANNEL", "nan"))
-    checks.expect("settings/channel", channel == CHANNEL_UM, f"MACRO_CHANNEL {channel:g} um, target {CHANNEL_UM:g}")
+    if level.channel_um is not None:
+        channel = float(settings.get("MACRO_CHANNEL", "nan"))
+        checks.expect("settings/channel", channel == level.channel_um,
+                      f"MACRO_CHANNEL {channel:g} um, target {level.channel_um:g}")
     top = limits.get("routing", {}).get("top_layer", SIGNAL_LAYERS[1])
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     checks.expect("settings/routing_layers", layers == (SIGNAL_LAYERS[0], top),
@@ -241,31 +263,25 @@ def check_core(checks, layout, synth_area):
                   f"at most {UTILIZATION_PCT + 0.5:g} %")
 
 
-def check_macros(checks, layout, sizes, halo):
-    x0, y0, x1, y1 = layout.core()
-    rob = sorted((c for c in layout.components if c["master"] == ROB_MACRO), key=lambda c: c["name"])
-    coef = [c for c in layout.components if c["master"] == COEF_MACRO]
-    checks.expect("macros/count", len(rob) == ROB_COUNT and len(coef) == 1,
-                  f"{len(rob)} reorder-buffer and {len(coef)} coefficient macros")
-    if len(rob) != ROB_COUNT or len(coef) != 1:
-        return []
-    macros = rob + coef
-    boxes = {c["name"]: box_of(c, sizes) for c in macros}
+def check_die(checks, layout, limits):
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals or "max" not in goals[0]:
+        checks.expect("die/area", False, "the limits give no die_area_um2 goal")
+        return
+    dx0, dy0, dx1, dy1 = layout.die
+    area = (dx1 - dx0) * (dy1 - dy0)
+    checks.expect("die/area", area <= goals[0]["max"],
+                  f"{dx1 - dx0:.2f} x {dy1 - dy0:.2f} um, {area:,.0f} um2, at most {goals[0]['max']:,} um2")
 
-    fixed = [c["name"] for c in macros if c["status"] not in ("FIXED", "FIRM")]
-    checks.expect("macros/fixed", not fixed, "all fixed" if not fixed else f"movable: {', '.join(fixed)}")
 
-    outside = [n for n, b in boxes.items()
-               if b[0] < x0 - TOLERANCE_UM or b[1] < y0 - TOLERANCE_UM or
-               b[2] > x1 + TOLERANCE_UM or b[3] > y1 + TOLERANCE_UM]
-    checks.expect("macros/inside_core", not outside, "inside" if not outside else f"outside: {', '.join(outside)}")
+def pin_side(orient):
+    return "north" if orient in PINS_NORTH else "south" if orient in PINS_SOUTH else "sideways"
 
-    clashes = [f"{a} {b}" for i, a in enumerate(boxes) for b in list(boxes)[i + 1:]
-               if overlap(boxes[a], boxes[b])]
-    checks.expect("macros/overlap", not clashes, "none" if not clashes else "; ".join(clashes))
 
-    # Pairs: the same column at a corner, the lower with pins north and the
-    # upper with pins south, one channel apart.
+def check_pairs(checks, rob, boxes, core, channel_um):
+    """The same column at a corner, the lower with pins north and the upper
+    with pins south, one channel apart."""
+    x0, y0, x1, y1 = core
     corners = []
     for column in (x0, x1):
         for row in (y0, y1):
@@ -285,7 +301,7 @@ def check_macros(checks, layout, sizes, halo):
         gap = boxes[upper["name"]][1] - boxes[lower["name"]][3]
         if lower["orient"] not in PINS_NORTH or upper["orient"] not in PINS_SOUTH:
             problems.append(f"{corner}: orientations {lower['orient']}/{upper['orient']} do not face")
-        if not near(gap, CHANNEL_UM):
+        if not near(gap, channel_um):
             problems.append(f"{corner}: channel {gap:.2f} um")
         flush_y = near(boxes[lower["name"]][1], y0) if row == y0 else near(boxes[upper["name"]][3], y1)
         flush_x = all(near(boxes[c["name"]][0], x0) if column == x0 else near(boxes[c["name"]][2], x1)
@@ -294,6 +310,58 @@ def check_macros(checks, layout, sizes, halo):
             problems.append(f"{corner}: not flush with the core")
     checks.expect("macros/pairs", not problems,
                   "four facing pairs flush at the corners" if not problems else "; ".join(problems))
+
+
+def check_corners(checks, rob, boxes, core):
+    """One macro flush with both core edges at each corner, the south ones
+    with pins north and the north ones with pins south."""
+    x0, y0, x1, y1 = core
+    problems = []
+    for column in (x0, x1):
+        for row in (y0, y1):
+            corner = f"{'south' if row == y0 else 'north'}_{'west' if column == x0 else 'east'}"
+            found = [c for c in rob
+                     if (near(boxes[c["name"]][0], x0) if column == x0 else near(boxes[c["name"]][2], x1)) and
+                        (near(boxes[c["name"]][1], y0) if row == y0 else near(boxes[c["name"]][3], y1))]
+            if len(found) != 1:
+                problems.append(f"{corner}: {len(found)} macros flush with the corner")
+                continue
+            toward = "north" if row == y0 else "south"
+            if pin_side(found[0]["orient"]) != toward:
+                problems.append(f"{corner}: {found[0]['name']} {found[0]['orient']} has pins "
+                                f"{pin_side(found[0]['orient'])}")
+    checks.expect("macros/corners", not problems,
+                  "one macro flush at each corner, pins toward the middle band" if not problems
+                  else "; ".join(problems))
+
+
+def check_macros(checks, layout, sizes, halo, level):
+    x0, y0, x1, y1 = layout.core()
+    rob = sorted((c for c in layout.components if c["master"] == level.rob_macro), key=lambda c: c["name"])
+    coef = [c for c in layout.components if c["master"] == COEF_MACRO]
+    checks.expect("macros/count", len(rob) == level.rob_count and len(coef) == 1,
+                  f"{len(rob)} reorder-buffer and {len(coef)} coefficient macros")
+    if len(rob) != level.rob_count or len(coef) != 1:
+        return []
+    macros = rob + coef
+    boxes = {c["name"]: box_of(c, sizes) for c in macros}
+
+    fixed = [c["name"] for c in macros if c["status"] not in ("FIXED", "FIRM")]
+    checks.expect("macros/fixed", not fixed, "all fixed" if not fixed else f"movable: {', '.join(fixed)}")
+
+    outside = [n for n, b in boxes.items()
+               if b[0] < x0 - TOLERANCE_UM or b[1] < y0 - TOLERANCE_UM or
+               b[2] > x1 + TOLERANCE_UM or b[3] > y1 + TOLERANCE_UM]
+    checks.expect("macros/inside_core", not outside, "inside" if not outside else f"outside: {', '.join(outside)}")
+
+    clashes = [f"{a} {b}" for i, a in enumerate(boxes) for b in list(boxes)[i + 1:]
+               if overlap(boxes[a], boxes[b])]
+    checks.expect("macros/overlap", not clashes, "none" if not clashes else "; ".join(clashes))
+
+    if level.arrangement == "pairs":
+        check_pairs(checks, rob, boxes, (x0, y0, x1, y1), level.channel_um)
+    else:
+        check_corners(checks, rob, boxes, (x0, y0, x1, y1))
 
     coef_box = boxes[coef[0]["name"]]
     rob_x1 = max(b[2] for n, b in boxes.items() if b[0] < (x0 + x1) / 2 and n != coef[0]["name"])
@@ -308,7 +376,7 @@ def check_macros(checks, layout, sizes, halo):
     halo_x, halo_y = halo
     intruders = []
     for cell in layout.components:
-        if cell["master"] in (ROB_MACRO, COEF_MACRO) or cell["master"] not in sizes:
+        if cell["master"] in (level.rob_macro, COEF_MACRO) or cell["master"] not in sizes:
             continue
         cell_box = box_of(cell, sizes)
         for name, b in boxes.items():
@@ -428,31 +496,46 @@ def synthesized_area(report):
 # Command line
 # =============================================================================
 
-def run(def_path, config, limits_path, synth_report):
-    settings = read_make_settings(config)
-    limits = tomllib.loads(Path(limits_path).read_text()) if limits_path else {}
-    lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
-    sizes = macro_sizes(lefs)
-    halo = tuple(float(v) for v in settings["MACRO_PLACE_HALO"].split())
-    layout = Layout(def_path)
+class Setup:
+    """Settings, limits and macro sizes of one level."""
 
+    def __init__(self, level_name, config_paths, limits_path):
+        self.level = LEVELS[level_name]
+        self.settings = read_make_settings(config_paths)
+        # A level run on another level's settings would judge the wrong macros.
+        if self.settings.get("ROB_MACRO") != self.level.rob_macro:
+            raise ValueError(f"the settings name ROB_MACRO {self.settings.get('ROB_MACRO')}, "
+                             f"level {level_name} has {self.level.rob_macro}")
+        self.limits = tomllib.loads(Path(limits_path).read_text())
+        lefs = [self.settings["TECH_LEF"], self.settings["SC_LEF"]] + self.settings["ADDITIONAL_LEFS"].split()
+        self.sizes = macro_sizes(lefs)
+        self.halo = tuple(float(v) for v in self.settings["MACRO_PLACE_HALO"].split())
+
+    def check_layout(self, checks, layout):
+        if self.level.die_area_goal:
+            check_die(checks, layout, self.limits)
+        boxes = check_macros(checks, layout, self.sizes, self.halo, self.level)
+        check_pins(checks, layout, boxes)
+        check_supply(checks, layout, boxes)
+
+
+def run(def_path, setup, synth_report):
+    layout = Layout(def_path)
     checks = Checks()
-    check_settings(checks, settings, limits)
+    check_settings(checks, setup.settings, setup.limits, setup.level)
     check_core(checks, layout, synthesized_area(synth_report) if synth_report else None)
-    boxes = check_macros(checks, layout, sizes, halo)
-    check_pins(checks, layout, boxes)
-    check_supply(checks, layout, boxes)
+    setup.check_layout(checks, layout)
     check_scan(checks, layout)
     check_placement(checks, layout)
     return checks.report()
 
 
-def reduce_layout(def_path, out_path, sizes):
+def reduce_layout(def_path, out_path, sizes, rob_macro):
     """Write a small DEF for the test cases: rows, macros, pins and the SRAM
     straps."""
     text = Path(def_path).read_text()
     layout = Layout(def_path)
-    macros = [c for c in layout.components if c["master"] in (ROB_MACRO, COEF_MACRO)]
+    macros = [c for c in layout.components if c["master"] in (rob_macro, COEF_MACRO)]
     boxes = [box_of(c, sizes) for c in macros]
     scale = layout.scale
 
@@ -486,7 +569,7 @@ def reduce_layout(def_path, out_path, sizes):
                   "END SPECIALNETS\n\nEND DESIGN\n")
 
 
-def self_test(folder, config, limits_path):
+def self_test(folder, setup):
     """Each case must fail with the checks named in its first line."""
     cases = sorted(Path(folder).glob("*.def"))
     if not cases:
@@ -502,19 +585,13 @@ def self_test(folder, config, limits_path):
             continue
         wanted = expected.group(1).split()
         print(f"--- {case.name}")
-        settings = read_make_settings(config)
-        lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
         checks = Checks()
         layout = Layout(case)
-        limits = tomllib.loads(Path(limits_path).read_text()) if limits_path else {}
-        check_settings(checks, settings, limits)
+        check_settings(checks, setup.settings, setup.limits, setup.level)
         area = re.search(r"^#\s*synth-area:\s*([0-9.]+)", case.read_text(), re.M)
         if area:
             check_core(checks, layout, float(area.group(1)))
-        boxes = check_macros(checks, layout, macro_sizes(lefs),
-                             tuple(float(v) for v in settings["MACRO_PLACE_HALO"].split()))
-        check_pins(checks, layout, boxes)
-        check_supply(checks, layout, boxes)
+        setup.check_layout(checks, layout)
         checks.report()
         failed = sorted(name for name, passed, _ in checks.results if not passed)
         if wanted == ["pass"]:
@@ -530,24 +607,25 @@ def self_test(folder, config, limits_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", help="placed DEF")
-    parser.add_argument("--config", default="flow/config.mk", help="layout settings")
-    parser.add_argument("--limits", default="signoff/difrx.limits.toml", help="the specification's limits")
+    parser.add_argument("--level", default="difrx", choices=sorted(LEVELS), help="the block or a derivative")
+    parser.add_argument("--config", nargs="+", default=["flow/config.mk"],
+                        help="layout settings, read in order")
+    parser.add_argument("--limits", help="the specification's limits (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--synth-report", help="cell and area table of the synthesis")
     parser.add_argument("--self-test", metavar="FOLDER", help="run the bad and good cases in FOLDER")
     parser.add_argument("--reduce", metavar="OUT", help="write a small DEF of --def for a test case")
     args = parser.parse_args()
+    if not (args.def_path or args.self_test):
+        parser.error("--def or --self-test is needed")
     try:
+        setup = Setup(args.level, args.config, args.limits or f"signoff/{args.level}.limits.toml")
         if args.reduce:
-            settings = read_make_settings(args.config)
-            lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
-            reduce_layout(args.def_path, args.reduce, macro_sizes(lefs))
+            reduce_layout(args.def_path, args.reduce, setup.sizes, setup.level.rob_macro)
             return 0
         if args.self_test:
-            return 0 if self_test(args.self_test, args.config, args.limits) else 1
-        if not args.def_path:
-            parser.error("--def or --self-test is needed")
-        return 0 if run(args.def_path, args.config, args.limits, args.synth_report) else 1
-    except (OSError, ValueError, KeyError) as error:
+            return 0 if self_test(args.self_test, setup) else 1
+        return 0 if run(args.def_path, setup, args.synth_report) else 1
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"floorplan check could not run: {error}", file=sys.stderr)
         return 2
 
