@@ -248,12 +248,20 @@ readme-image: $(FINAL_GDS) flow/routed_image.py
 
 .PHONY: check-floorplan check-floorplan-cases flow-cases early
 
+# The floorplan check takes the level's macro targets, settings and limits.
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) \
+                    --config flow/config.mk $(LEVEL_CONFIG) --limits signoff/$(LEVEL).limits.toml
+ifeq ($(LEVEL),difrx_m4)
+FLOORPLAN_CASES = tests/cases/floorplan_m4
+else
+FLOORPLAN_CASES = tests/cases/floorplan
+endif
+
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
-	  --synth-report $(FLOW_BUILD)/synth/units.rpt
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --synth-report $(FLOW_BUILD)/synth/units.rpt
 
 check-floorplan-cases:
-	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --config flow/config.mk
+	$(FLOORPLAN_CHECK) --self-test $(FLOORPLAN_CASES)
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
