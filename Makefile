@@ -618,9 +618,16 @@ views-cases: $(VIEW_ARC_FILES) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_NETLIST)
 # checks of the floorplan and placement steps.
 .PHONY: ci-place ci
 
+# The derivative's layout subset (make m4-ci-place) builds through its own
+# placement and leaves out the flow cases, whose bad inputs are the block's.
+ifeq ($(LEVEL),difrx_m4)
+ci-place: place check-floorplan-cases check-floorplan early
+else
 ci-place: check-floorplan-cases flow-cases check-floorplan early
+endif
 
-ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases eco-ci
+ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases eco-ci \
+    m4-ci m4-ci-place
 
 # =============================================================================
 # Sign-off
