@@ -8,8 +8,9 @@ include flow/config.mk
 # (difrx_m4), whose settings are read after the block's
 LEVEL          ?= difrx
 LEVEL_CONFIG    = $(if $(filter difrx_m4,$(LEVEL)),m4/config.mk)
+LEVEL_FILES     = $(if $(filter difrx_m4,$(LEVEL)),m4/level.mk)
 ifneq ($(LEVEL_CONFIG),)
-include $(LEVEL_CONFIG)
+include $(LEVEL_CONFIG) $(LEVEL_FILES)
 endif
 
 include flow/spares.mk
@@ -637,15 +638,28 @@ ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
 # checks, among them the testbench runs too long for CI, and then the
 # sign-off command. Run it as make -k signoff, so that
 # a failing own check does not hide the command's verdict. SIGNOFF_FLAGS
-# passes options such as --record.
-.PHONY: signoff signoff-checks signoff-run
+# passes options such as --record. The block's part (releases 2.0 and 2.1)
+# and the derivative's part are targets of their own, which make -j2 runs
+# side by side.
+.PHONY: signoff signoff-block signoff-checks signoff-run
 
-signoff: signoff-checks signoff-run eco-signoff
+signoff: signoff-block signoff-m4
 
+signoff-block: signoff-checks signoff-run eco-signoff
+
+# The derivative's simulation checks run its patched benches with the read
+# check. The block's bench cases patch the block's RTL, and its settling
+# runs are the model's and the unchanged units', so they run once, there.
+ifeq ($(LEVEL),difrx_m4)
+signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
+                m4-sim-checks m4-four-state-netlist \
+                reset-sweeps late-saturation random-start capture-report metal-eco-cases
+else
 signoff-checks: check-layout layout-cases scan-shift scan-shift-cases \
                 four-state four-state-cases four-state-netlist \
                 reset-sweeps late-saturation random-start bench-latency bench-cases \
                 loop-settling loop-settling-rtl capture-report metal-eco-cases
+endif
 
 signoff-run: $(LAYOUT_GDS) views
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
@@ -666,7 +680,7 @@ ci-function:
 # change of capacitance is added to the sign-off corners' parasitics, and the
 # worst setup and hold paths are timed with and without it. It runs outside
 # CI and the whole sign-off, in about half an hour.
-FILL_TIMING   = build/fill-timing
+FILL_TIMING  ?= build/fill-timing
 FILL_MODES    = func shift capture
 FILL_CORNERS  = slow_1p08V_125C fast_1p32V_m40C
 FILL_KINDS    = unfilled floating grounded

@@ -8,19 +8,7 @@
 # Design and kit
 # =============================================================================
 
-DESIGN_FILE             = m4/design.json
 export ROB_MACRO        = RM_IHPSG13_2P_1024x32_c2_bm_bist
-export SDC_FILE         = constraints/m4/func.sdc
-
-# =============================================================================
-# Build folders
-# =============================================================================
-
-M4_BUILD                = build/m4
-FLOW_BUILD              = $(M4_BUILD)/flow
-export SYNTH_NETLIST    = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
-VIEWS_DIR               = $(M4_BUILD)/views
-SIM_BUILD               = $(M4_BUILD)/simchk
 
 # =============================================================================
 # Floorplan

@@ -54,6 +54,11 @@ M4_MAKE = $(MAKE) --no-print-directory LEVEL=difrx_m4
 ifneq ($(LEVEL),difrx_m4)
 m4-%: FORCE
 	$(M4_MAKE) $*
+
+# The derivative's part of the whole sign-off
+.PHONY: signoff-m4
+signoff-m4:
+	$(M4_MAKE) signoff-checks signoff-run
 endif
 
 # Simulation checks of the derivative
