@@ -44,9 +44,12 @@ module difrx_m4_read_check #(
   // A read is B_MEN and B_REN high at a B_CLK edge. Its word must be loaded
   // into the capture register at the second edge after it, and at no other.
   // The read reset clears the pipeline, so it clears the history as well.
+  // A run from a random start state holds arbitrary reads in flight until
+  // the first reset, so edges before it are not judged.
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic    read_last;
     logic    read_before;
+    bit      reset_seen = 1'b0;
     realtime read_time_last;
     realtime read_time_before;
 
@@ -57,7 +60,8 @@ module difrx_m4_read_check #(
       if (rd_rst_n !== 1'b1) begin
         read_last   = 1'b0;
         read_before = 1'b0;
-      end else begin
+        reset_seen  = rd_rst_n === 1'b0;
+      end else if (reset_seen) begin
         read = macro_men[m] === 1'b1 && macro_ren[m] === 1'b1;
         load = capture_load[m] === 1'b1;
         if (read)
