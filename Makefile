@@ -343,6 +343,7 @@ check-footprint: $(VIEW_LEF) scripts/footprint.py $(FOOTPRINT_RECORD)
 # Bad inputs that the layout checks must stop. The clock case builds the
 # trees again, without delay lines, from this build's stitched layout.
 LAYOUT_CASES = $(FLOW_BUILD)/layout-cases
+FOOTPRINT_CASE ?= tests/cases/footprint/move_one_pin.sed
 CLOCK_CASE   = $(LAYOUT_CASES)/no_delay_line
 
 layout-cases: $(STITCHED_DB) $(FINAL_DEF) $(VIEW_LEF)
@@ -355,7 +356,8 @@ layout-cases: $(STITCHED_DB) $(FINAL_DEF) $(VIEW_LEF)
 	  $(MAKE) --no-print-directory clock-report FLOW_BUILD=$(CLOCK_CASE) \
 	    LAYOUT_DEF=$(CLOCK_CASE)/results/final.def VIEWS_DIR=$(CLOCK_CASE)/views \
 	    -o $(CLOCK_CASE)/results/final.def)
-	sed -f tests/cases/footprint/move_one_pin.sed $(VIEW_LEF) > $(LAYOUT_CASES)/moved_pin.lef
+	sed -f $(FOOTPRINT_CASE) $(VIEW_LEF) > $(LAYOUT_CASES)/moved_pin.lef
+	if cmp -s $(VIEW_LEF) $(LAYOUT_CASES)/moved_pin.lef; then echo "$(FOOTPRINT_CASE) moved no pin"; exit 1; fi
 	$(call expect_failure,$(LAYOUT_CASES)/footprint.log,the footprint differs, \
 	  $(MAKE) --no-print-directory check-footprint VIEW_LEF=$(LAYOUT_CASES)/moved_pin.lef \
 	    FOOTPRINT_OUTPUT=$(LAYOUT_CASES)/moved_pin_footprint.txt -o $(LAYOUT_CASES)/moved_pin.lef)

@@ -12,3 +12,5 @@ VIEWS_DIR               = $(M4_BUILD)/views
 SIM_BUILD               = $(M4_BUILD)/simchk
 EQUIV_BUILD             = $(M4_BUILD)/equiv
 FILL_TIMING             = $(M4_BUILD)/fill-timing
+METAL_ECO_BUILD         = $(M4_BUILD)/metal-eco
+FOOTPRINT_CASE          = tests/cases/footprint/move_one_pin_m4.sed
