@@ -237,10 +237,12 @@ $(ROUTED_IMAGE): $(ROUTED_IMAGE).sha256
 	GDS_FILE=$(FINAL_GDS) IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/routed_image.log 2>&1
 
 # The README's picture is generated from the routed GDS and committed.
+README_IMAGE ?= doc/images/difrx_routed.png
+
 .PHONY: readme-image
 readme-image: $(FINAL_GDS) flow/routed_image.py
 	mkdir -p doc/images
-	GDS_FILE=$< IMAGE_FILE=doc/images/difrx_routed.png IMAGE_WIDTH=640 \
+	GDS_FILE=$< IMAGE_FILE=$(README_IMAGE) IMAGE_WIDTH=640 \
 	  klayout -zz -r flow/routed_image.py > $(FLOW_LOGS)/readme_image.log 2>&1
 
 # =============================================================================

@@ -14,3 +14,4 @@ EQUIV_BUILD             = $(M4_BUILD)/equiv
 FILL_TIMING             = $(M4_BUILD)/fill-timing
 METAL_ECO_BUILD         = $(M4_BUILD)/metal-eco
 FOOTPRINT_CASE          = tests/cases/footprint/move_one_pin_m4.sed
+README_IMAGE            = doc/images/difrx_m4_routed.png

@@ -34,17 +34,17 @@ difrx_eco,wire_length_um,2.31939e+06
 difrx_m4,bench_output_msps,15.0006
 difrx_m4,bench_steady_from_ns,116387
 difrx_m4,bench_steady_to_ns,869290
-difrx_m4,cell_area_um2,736189
+difrx_m4,cell_area_um2,736022
 difrx_m4,core_area_um2,3.20432e+06
 difrx_m4,die_area_um2,3.31512e+06
 difrx_m4,excepted_endpoints,16962
 difrx_m4,exceptions,18
-difrx_m4,hold_slack_ns,0.080389
+difrx_m4,hold_slack_ns,0.06263
 difrx_m4,max_delays_ns,48
 difrx_m4,multicycles,3
 difrx_m4,period_ns,8.333
-difrx_m4,power_mw,20.6447
-difrx_m4,setup_slack_ns,0.534371
+difrx_m4,power_mw,20.6497
+difrx_m4,setup_slack_ns,0.544803
 difrx_m4,synth_cells,34841
 difrx_m4,timed_endpoints,46799
-difrx_m4,wire_length_um,2.10531e+06
+difrx_m4,wire_length_um,2.10441e+06
