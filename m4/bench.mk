@@ -186,12 +186,15 @@ m4-id-cases: m4-id-benches $(SIM_CELLS)
 # Four-state reset of the routed netlist
 # =============================================================================
 
-# The derivative's own layout, which this target never builds. Make stops
-# with no rule for the netlist until the layout has written it.
+# The routed netlist is written with the derivative's final DEF, so the
+# whole sign-off builds the layout ahead of this run.
 M4_ROUTED_NETLIST ?= $(FLOW_RESULTS)/final.v
 M4_NETLIST_LOGS    = $(SIM_BUILD)/four-state-netlist
 
 .PHONY: m4-four-state-netlist
+
+$(M4_ROUTED_NETLIST): $(FINAL_DEF)
+	test -f $@
 
 m4-four-state-netlist: SIM_THREADS = 1
 m4-four-state-netlist: $(M4_ROUTED_NETLIST) m4-id-benches $(SIM_CELLS)
