@@ -29,11 +29,12 @@ FLOORPLAN_SCRIPTS       = flow/m4/floorplan.tcl flow/load.tcl flow/tracks.tcl fl
 
 # The divided clocks aim 0.30 ns after clk_core's mean, not the block's
 # 0.36. With the block's offset the derivative's divided trees arrived
-# 0.39 ns after clk_core, and the widest pair from clk_div2 back to
-# clk_core differed by 0.486 ns against the limit of 0.5 before the fill,
-# which adds about 0.035 ns (run m4-signoff-1). At 0.30 that pair differs
-# by 0.381 ns and every divided sink stays 0.128 ns or more inside its
-# window (run m4-cts-2).
+# 0.39 ns after clk_core, the widest pair from clk_div2 back to clk_core
+# differed by 0.486 ns against the limit of 0.5 (run m4-signoff-1), and
+# with the fill the divided sinks came within 0.052 ns of their windows'
+# late edge (run m4-fill-1). At 0.30 that pair differs by 0.381 ns and
+# every sink stays 0.106 ns or more inside its window with the fill (runs
+# m4-cts-2 and m4-fill-2).
 export CLOCK_DIVIDED_OFFSET = 0.30
 
 # =============================================================================

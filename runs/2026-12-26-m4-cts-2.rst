@@ -43,3 +43,12 @@ the fast corner fell by 0.017 ns on ``clk_mac``, whose tree did not
 change, which is the placement and repair noise of a new run. The final
 DEF of this layout is e38c57d2, which the clean-clone run signoff-15
 rebuilds.
+
+The fill measurement of the first layout, which ended after this run had
+started (run m4-fill-1), showed that the fill lowers the derivative's
+latency difference (0.486 to 0.445 ns) rather than raising it as on the
+block, so the difference alone would have met the limit with the fill.
+The same run found the divided sinks 0.052 and 0.056 ns from their
+windows' late edge with the fill, below the aim of 0.1 ns, and this
+layout brings them to 0.135 and 0.124 ns (run m4-fill-2). The change is
+kept for that reason.
