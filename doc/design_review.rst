@@ -406,3 +406,73 @@ and their fixes are listed below, with the test or run that covers each.
        Metal1 must be equal, and bad copies with a moved Metal5 wire or
        moved Activ fill are stopped.
      - ``make eco-compare eco-compare-cases``
+
+6 Release 3.0 Work Order
+========================
+
+The work order of the derivative ``difrx_m4`` (specification, section 13)
+was read against the project, the requirements and the SRAM views before it
+was issued. The findings and their fixes are listed below, with the test or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - With the address and enables held for two cycles, ``B_MEN`` and
+       ``B_REN`` are high at the second edge too, which the datasheet calls
+       a read, so the captured word comes from an access launched one
+       cycle before the capture: 7.78 to 7.95 ns with 5% OCV against about
+       7.93 ns. The multicycle path times it at 16.4 ns and the model reads
+       the same word again, so neither timing nor simulation sees it.
+     - high
+     - The enables are decoded from the playout's one-cycle ``rd_en`` and
+       are high at the read's first edge only, so the second edge is a
+       no-operation and ``B_DOUT`` holds. The read check on the macro pins
+       stops a run in which one macro is enabled at two consecutive
+       ``B_CLK`` edges.
+     - Read check in every derivative bench run (``make m4-bench``), bad
+       copy read_every_cycle (``make m4-read-cases``)
+   * - I2
+     - A core about 1,880 um wide leaves 46 um on each side of the
+       coefficient macro in the south gap, while the 94 south pins and
+       their wires need 120 um on each side (2 x 685.49 + 416.6 + 2 x 120
+       = 2,027.6 um), so the outline would be frozen and then refused.
+     - high
+     - The width is derived from the pins as in the block: 2,028.00 um,
+       with the core height from the first synthesis. The aspect limit and
+       the die limit hold for 539,000 to 629,000 um2 of cells, and the
+       first synthesis gave 559,701 um2: core 2028.00 x 1580.04 um, aspect
+       1.28, die 3,315,116 um2.
+     - Run m4-synth-1, ``make m4-check-floorplan`` in CI
+   * - I3
+     - A clean-clone ``make signoff`` of three configurations takes about
+       180 min, the derivative's first sign-off fails ``record`` until a
+       ``--record`` run, and fill timing and the release run add about 75
+       min, which leaves no time to run again inside one landing.
+     - medium
+     - ``make signoff`` has the block's part (``signoff-block``) and the
+       derivative's part (``signoff-m4``) as targets of their own that
+       ``make -j2`` runs side by side. The derivative's figures were
+       recorded at its first complete layout.
+     - Runs m4-signoff-1 and signoff-15
+   * - I4
+     - A copy that loads the capture register at the first edge after the
+       read passes the locked bench and gate simulation, since the model's
+       word is ready 1 ns after the edge, passes timing, since the
+       multicycle path times it alike, and passes equivalence, yet fails at
+       the slow corner. A bad copy that reads every cycle exercises only
+       the cadence.
+     - medium
+     - The read check also stops a run in which a capture register loads at
+       any edge other than the second after its macro's read. A second bad
+       copy that captures at the first edge is stopped by it, and the same
+       copy is shown to pass the bench, its synthesized netlist's bench and
+       equivalence without the check.
+     - Bad copy capture_first_edge (``make m4-read-cases``)

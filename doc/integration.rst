@@ -269,6 +269,49 @@ block's outline up to TopMetal1 (section 1.2), and TopMetal2 over the block
 stays the chip's. The spare-cell list of 2.1 marks the two taken cells as
 used.
 
+1.8 Derivative difrx_m4
+-----------------------
+
+The derivative ``difrx_m4`` (release 3.0) is the receiver for a chip that
+needs a smaller block. It has the function, ports, port budgets, clocks,
+modes, timing targets and chip constraints of release 2.1, and the chip
+takes one or the other: its top module is also ``difrx``. It is delivered
+with its own GDS, LEF, Liberty and SPEF of each corner, routed netlist,
+stand-alone constraints of each mode, scan chain table, spare-cell list and
+footprint record (doc/footprint/difrx_m4.txt), built by ``make m4-views``.
+What differs for the chip is listed below.
+
+.. table::
+
+   ======================  ==============================  ==============================
+   Item                    Release 2.1 (difrx)             Release 3.0 (difrx_m4)
+   ======================  ==============================  ==============================
+   outline                 2058.72 x 1840.86 um,           2058.72 x 1610.28 um,
+                           3,789,815 um2                   3,315,116 um2
+   signal pins             footprint of release 1.2        own footprint record, the same
+                                                           edges and layers, in bit
+                                                           order (specification, section
+                                                           13.4)
+   supply pins             27 TopMetal1 straps a rail      27 TopMetal1 straps a rail,
+                                                           over the smaller height
+   ``ID``                  0xD1F0_0201                     0xD1F0_0300, full-layer
+                                                           revision 0x03
+   reorder-buffer SRAMs    eight 512x32                    four 1024x32, read in two
+                                                           ``clk_core`` cycles
+   longest scan chain      838 flops                       786 flops, so a pattern
+                                                           needs 786 ``scan_clk``
+                                                           shift pulses
+   spare cells             75 clusters, 825 cells          56 clusters, 616 cells, on
+                                                           the same 180 um grid
+   ======================  ==============================  ==============================
+
+The chip's clock trees balance to the same insertion windows, and the
+divider-sync, reset and test sequences of sections 2 to 5 hold unchanged.
+The derivative's divided clocks arrive about 0.3 ns after ``clk_core``
+(0.36 ns in the block), and its figures are given in the README's table
+of the derivative. The chip's own fill must keep out of the outline up to
+TopMetal1, and TopMetal2 over the block is the chip's, as for the block.
+
 2 Divider Sync
 ==============
 

@@ -1321,3 +1321,224 @@ Release 2.1 meets the targets of the work order as listed below.
    other figures of 2.0        unchanged: slacks, insertion delays, skew,
                                latency difference and drop of signoff-13
    ==========================  ==================================================
+
+
+13 Derivative difrx_m4 (Release 3.0)
+====================================
+
+The derivative ``difrx_m4`` serves a chip that needs a smaller receiver. It
+has the block's function, ports, clocks, modes and targets, with the
+reorder buffer in four 1024x32 two-port macros and an outline of its own. Its
+top module keeps the name ``difrx``, so that the testbench runs on it and a
+chip takes one or the other. ``ID`` reads 0xD1F0_0300 (full-layer revision
+0x03, metal revision 0x00). The block stays as released: main rebuilds the
+2.0 layout and the 2.1 ECO unchanged, and the derivative is built beside it
+under build/m4 (``make m4-TARGET`` runs a target of the Makefile with the
+derivative's settings, m4/config.mk, and its design file, m4/design.json).
+
+13.1 Memories
+-------------
+
+The derivative's macros are listed below. Every other unit, the spare
+cells, the scan chains and the register clock gates of release 2.0 are the
+block's.
+
+.. table::
+
+   ==========================  ================================  =========================
+   Instances                   Macro                             Use
+   ==========================  ================================  =========================
+   u_rob/u_ram0 to u_ram3      RM_IHPSG13_2P_1024x32_c2_bm_bist  slots 4k to 4k+3 (port A
+                               (685.49 x 385.37 um)              write on clk_mac, port B
+                                                                 read on clk_core)
+   u_resampler/u_coef_ram      RM_IHPSG13_1P_256x32_c2_bm_bist   coefficients on clk_div2
+   ==========================  ================================  =========================
+
+Slot s lies in macro s / 4 at word (s mod 4) x 256 + sample index, so the
+word address is the slot's two low bits above the 8-bit sample index. Each
+macro has its own write-address and write-data registers, loaded only with
+its own words, and the slot ownership of section 6 is unchanged, so a word
+is never written and read at once. The macro area falls from 1,254,693 to
+1,106,161 um2. The buffer's RTL is rtl/m4/difrx_rob.sv with the SRAM
+wrapper rtl/m4/difrx_ram_2p.sv. The ``ID`` value is a patch
+(m4/rtl.patch) applied to a copy of the register file, and the benches and
+model that expect it are patched the same way (m4/tb.patch,
+m4/bench.patch, m4/model.patch).
+
+13.2 Two-cycle read
+-------------------
+
+The read access of the 1024x32 macro at the slow corner is 7.41 to 7.55 ns
+from ``B_CLK`` (6.56 to 6.70 ns for the 512x32), which leaves about 0.1 ns
+of the 8.333 ns period for wire and setup after 5% OCV and the 0.25 ns
+uncertainty. Each read therefore takes two ``clk_core`` cycles, as listed
+below for a read whose ``rd_en`` is registered in the playout at edge k.
+
+.. table::
+
+   ======  ====================================================================
+   Edge    Action
+   ======  ====================================================================
+   k+1     ``B_MEN`` and ``B_REN`` high on the addressed macro: the read
+   k+2     no-operation on that macro (``B_MEN`` low), ``B_DOUT`` holds
+   k+3     the capture register at the macro's ``B_DOUT`` pins loads
+   k+4     4:1 stage: ``rd_data`` loads and ``rd_valid`` rises
+   ======  ====================================================================
+
+``B_MEN`` and ``B_REN`` are decoded from the playout's one-cycle ``rd_en``,
+so they are high at the read's first edge only. The macro's datasheet lists
+a port-B edge with ``B_MEN`` low as a no-operation, and the kit's simulation
+model loads its port-B output register only at an edge with ``B_MEN`` and
+``B_REN`` high, so ``B_DOUT`` holds the word through edge k+2 until the
+next read. Holding the enables for both edges would make k+2 a second read
+whose access, 7.78 to 7.95 ns with OCV, ends after the capture edge less
+its setup (design review, I1). The capture register loads only at k+3,
+from a two-stage pipeline of the read's macro index, and the path from
+``B_CLK`` to it is a multicycle path of two ``clk_core`` cycles (setup 2,
+hold 1) in constraints/m4/func.sdc. Between the capture and the playout one
+4:1 stage remains, in place of the block's 2:1 and 4:1 stages, so
+``rd_valid`` follows ``rd_en`` by four cycles as in the block.
+
+A read check (tests/bench/difrx_m4_read_check.sv) is bound into the buffer
+in every bench run of the derivative's make. On the macro pins it stops the
+run when ``B_MEN`` and ``B_REN`` of one macro are high at two consecutive
+``B_CLK`` edges, when a capture register loads at any edge other than the
+second after its macro's read, or when a read is not captured there, and it
+reports the number of reads checked. Two bad copies of the buffer show it
+failing: the enables held through the second edge, and a capture at the
+first edge after the read. The second passes every bench run, gate
+simulation and equivalence without the check, because the model's word is
+ready about 1 ns after the read edge and the multicycle path times both
+captures alike (design review, I4). The sign-off command's own bench run
+does not carry the check, since its design check refuses a bench that
+reaches inside the design, and its gate-level runs have no target for the
+bind.
+
+The playout keeps one read in flight. Its round trip from one read request
+to the next is the four cycles to ``rd_valid`` plus the two cycles of its
+own registers, six cycles in the block and in the derivative, so the
+playout supplies up to 20 Msps against the 15 Msps draw. The plan's
+estimate of a seven-cycle round trip and about 17.1 Msps assumed a read
+multiplexer one stage longer than built. A second read in flight is not
+kept. The supply with one read already lies a third above the draw and the
+sender's 100 ppm, and the concealment unit takes a sample at most every
+six cycles in any case (section 6.6), since it adapts on every received
+sample, so a faster read would not raise the rate into the sample FIFO.
+
+13.3 Outline
+------------
+
+The outline follows from the derivative's first synthesis (run
+m4-synth-1) at the block's rules: 52% utilization of cells and macros and
+an aspect ratio of at most 1.3. The width is set, as in the block, by two
+reorder-buffer macros, the coefficient macro between them in the south gap
+and 120 um of pin room on each side of it. The derivation is listed below.
+
+.. table::
+
+   ==================================  ===============  =========================
+   Quantity                            Value            Source
+   ==================================  ===============  =========================
+   macro area (4 + 1 SRAMs)            1,106,161 um2    LEF sizes
+   standard-cell area                  559,701 um2      synthesis, 34,846 cells
+   cells and macros                    1,665,862 um2
+   core at 52%                         3,203,581 um2    1,665,862 / 0.52
+   least core width                    2,027.6 um       2 x 685.49 + 416.6
+                                                        + 2 x 120
+   core chosen                         2028.00 x        418 rows of 3.78 um,
+                                       1580.04 um       aspect ratio 1.28
+   die                                 2058.72 x        margin of 15.36 um at the
+                                       1610.28 um       sides, 15.12 um at top
+                                                        and bottom
+   die area                            3,315,116 um2    limit 3,450,000 um2
+   ==================================  ===============  =========================
+
+At that width the aspect limit and the die limit hold for a cell area
+between about 539,000 and 629,000 um2, so the synthesized 559,701 um2 needs
+no other width (design review, I2). The outline is fixed in m4/outline.txt
+from the derivative's RTL freeze, commit 1ab88f7, and its footprint record
+(doc/footprint/difrx_m4.txt) is written from the first layout's LEF.
+
+13.4 Floorplan
+--------------
+
+One reorder-buffer macro sits at each corner of the core: ``u_ram0`` (slots
+0 to 3) south-west, ``u_ram1`` north-west, ``u_ram2`` south-east and
+``u_ram3`` north-east. The macros' pins lie on their south edge, so the
+north macros are unrotated and the south ones mirrored about x, and every
+pin edge faces the middle band of 810 um between them. Each macro's capture
+registers, write registers, hold delay cells and tie cells are placed in a
+strip along its pin edge. The north gap of 657 um between the north macros
+holds the clock root, the divider and its gates under the ``clk_core`` pin.
+The south gap holds the coefficient macro, centred with its pins facing
+north, and the register port. The middle band holds the ingress in the west,
+the playout and the read multiplexer in the centre, recovery south of
+centre, concealment east of centre and the resampler in the east.
+
+The pins are on the block's edges, in bit order, on the routing tracks of
+their layer (flow/m4/pins.tcl), as listed below.
+
+.. table::
+
+   ======  ======  ===============================================  ==========
+   Edge    Layer   Pins                                             Pitch (um)
+   ======  ======  ===============================================  ==========
+   west    Metal3  ``s_axis_tdata[15:0]``, ``s_axis_tready``,       4.2
+                   ``rst_mac_n``, ``clk_mac``, ``s_axis_tlast``,
+                   ``s_axis_tvalid``, ``s_axis_tdata[31:16]``,
+                   upward, centred on the middle band
+   east    Metal3  ``smp_valid``, ``smp_fill``,                      4.2
+                   ``smp_data[31:0]``, upward, centred on the
+                   middle band
+   south   Metal2  ``reg_req``, ``reg_we``, ``reg_addr``,           1.92
+                   ``reg_wdata`` west of the coefficient macro;
+                   ``reg_ack``, ``reg_rdata``, ``scan_en``,
+                   ``scan_in``, ``scan_out`` east of it
+   north   Metal2  ``clk_core`` at mid north; ``div_sync``,           24.0
+                   ``test_mode``, ``rst_core_n``, ``scan_clk`` to
+                   its west
+   ======  ======  ===============================================  ==========
+
+The power grid, the supply pins on TopMetal1, the Metal5 straps over each
+SRAM, the spare-cell grid of 180 um and the routing layers Metal2 to Metal5
+follow the block's rules (section 7).
+
+13.5 Clocks and fill
+--------------------
+
+The clocks, modes, windows and budgets of sections 4 and 8 hold unchanged,
+and the derivative uses the block's clock-tree settings and delay-line aims.
+The smaller die shortens the trees, and the delay lines make up the rest.
+The fill keeps clear of every net of the clock networks: a stage of the
+derivative's flow (flow/m4/clock_nets.tcl) marks each net that feeds a
+clock net through a buffer, a delay cell, a multiplexer's data input or a
+clock gate as a clock net, in the DEF that the fill reads. That adds the
+scan clock's branches to both clock multiplexers, which the block's fill
+took for signal nets (section 12.1), and the ``scan_clk`` port's own net.
+The block's fill settings are unchanged.
+
+13.6 Constraints and checks
+---------------------------
+
+The derivative's functional constraints (constraints/m4/func.sdc) are the
+block's with the read multicycle path added, and its shift and capture
+constraints are the block's files. The multicycle path is the derivative's
+only timing exception beyond the block's, and the read check of section
+13.2 is its assertion. In shift and capture every flop is on ``scan_clk``
+and the macros' enables are low, so the path from ``B_CLK`` is a path of
+one 40 ns period there.
+
+The derivative has its own sign-off configuration (signoff/difrx_m4.toml)
+with the locked limits signoff/difrx_m4.limits.toml, which hold the die
+at 3,450,000 um2 or less and keep every other limit of the block, and the
+goal of 35.0 mW on the workload. ``make signoff`` runs the block's part
+(``signoff-block``) and the derivative's (``signoff-m4``) as targets of
+their own. The derivative's own checks are the layout checks (clock
+report, utilization, TopMetal2 and its footprint record), the bad layout
+inputs, scan shift, four-state on its routed netlist, its simulation
+checks with the read check (``make m4-sim-checks``), the reset sweeps and
+random-start runs, the capture report and the metal-fix method's cases on
+its layout. CI runs its lock, design, bench, coverage and mutant checks
+and its simulation checks (``make m4-ci``), and its flow through placement
+with the floorplan check and the early sign-off run (``make
+m4-ci-place``).
