@@ -1542,3 +1542,33 @@ its layout. CI runs its lock, design, bench, coverage and mutant checks
 and its simulation checks (``make m4-ci``), and its flow through placement
 with the floorplan check and the early sign-off run (``make
 m4-ci-place``).
+
+13.7 Measured result
+--------------------
+
+The derivative's layout of release 3.0 (final DEF e38c57d2) was rebuilt
+from a clean clone in run signoff-15 and its fill measured in run
+m4-fill-2. Its main figures against the block's release 2.1 are listed
+below.
+
+.. table::
+
+   ==============================  ==================  ==================
+   Figure                          difrx (2.1)         difrx_m4 (3.0)
+   ==============================  ==================  ==================
+   die                             3,789,815 um2       3,315,116 um2
+   synthesized cells               35,105              34,841
+   utilization after routing       about 56%           57.5%
+   setup, func, slow               0.631 ns            0.676 ns
+   hold, func, fast                0.078 ns            0.063 ns
+   hold, shift and capture, fast   0.101 ns            0.103 ns
+   clk_core insertion              2.335 to 2.504 ns   2.325 to 2.492 ns
+   clk_div2 insertion              2.660 to 2.786 ns   2.628 to 2.794 ns
+   latency difference              0.416 ns            0.381 ns
+   with the fill                   0.451 ns            0.368 ns
+   hold with the fill, shift       0.114 ns            0.101 ns
+   power on the workload           21.996 mW           20.65 mW
+   ==============================  ==================  ==================
+
+The derivative meets every target of the work order, with TM2.c open
+under its 'tool:' row as for the block.

@@ -59,3 +59,13 @@ fill-9,fill,0.508,0.000,0.114,,,2010406,"fill of the release 2.1 layout (ECO DEF
 eco-4,signoff,0.631,0.000,0.078,0,1,2010406,"first whole sign-off of the 2.1 ECO configuration in the working build, 34 min 5 s: SIGNOFF FAIL, 29 passed, drc open on TM2.c alone, record failed with no rows for difrx_eco (recorded in 66c20b7)"
 signoff-14,signoff,0.631,0.000,0.078,0,1,2010406,"whole run from a clean clone of b48aabd, 119 min 12 s, status 0: the 2.0 layout rebuilt (final DEF 119b6c59, SIGNOFF OPEN, 28 passed) and the release 2.1 ECO made on it (ECO DEF d42c37ea, SIGNOFF OPEN, 29 passed), each with drc open on TM2.c alone; every own check passed, the metal-fix method's cases on both layouts among them"
 release-7,release,0.631,0.000,0.078,0,1,2010406,"signoff run signoff/difrx_eco.toml --release on b48aabd in the clone of signoff-14, 14 min 3 s: SIGNOFF FAIL on drc (TM2.c) alone, 29 passed, record 18 of 18; release 2.1 handed off without sign-off"
+m4-synth-1,synthesis,-1.654,-82.209,,,,1665862,"difrx_m4 first synthesis at commit 1ab88f7: 34,846 cells, 5,666 registers, 559,701 um2 of cells; outline 2058.72 x 1610.28 um (core 2028.00 x 1580.04, aspect 1.28) fixed from it"
+m4-place-1,placement,1.326,0.000,,,,1799857,"difrx_m4 first placement: one ROB macro at each corner, 56 spare clusters, 56.2% after detailed placement, 25 floorplan checks passed"
+m4-cts-1,cts,0.638,0.000,,,,1831751,"difrx_m4 clock trees: two stops on a divider gate under dont_touch on the core root's net, fixed in flow/cts.tcl (block's final DEF unchanged); lines at 2.537/2.555/2.930/2.897 ns"
+m4-route-1,route,0.510,0.000,0.081,15,0,1842350,"difrx_m4 routing, ECO, final and fill in 5 min 35 s; fill keeps clear of 414 trunk and 883 leaf clock nets, the scan clock's branches among them"
+m4-signoff-1,signoff,0.534,0.000,0.080,15,1,1842350,"difrx_m4 first sign-off with --record, 26 min 31 s: 28 passed, drc on TM2.c alone; clk_div2 to clk_core latency difference 0.486 ns"
+m4-cts-2,cts,0.675,0.000,0.063,,,,"difrx_m4 divided clocks aimed 0.30 ns after clk_core: latency difference 0.381 ns, divided sinks 2.628 to 2.794 and 2.662 to 2.765 ns; final DEF e38c57d2"
+m4-fill-1,fill,0.278,0.000,0.062,,,,"difrx_m4 fill of the first layout: hold with fill >= 0.062 ns in every mode; clk_div2 and clk_div4 within 0.056 and 0.052 ns of the late window edge with the fill"
+m4-signoff-2,signoff,0.545,0.000,0.063,15,1,1842183,"difrx_m4 second layout signed off with --record, 25 min 47 s: SIGNOFF OPEN, 28 passed, drc on TM2.c alone"
+m4-fill-2,fill,0.293,0.000,0.067,,,,"difrx_m4 fill of the released layout: hold 0.067 func and 0.101 shift and capture floating and grounded, every sink >= 0.106 ns inside its window, latency difference 0.368 ns"
+m4-views-1,views,,,,,,,"difrx_m4 views and views-check: model arcs within 0.010 ns at every corner, stand-alone constraints of every mode and corner, chip ports, footprint equal to its record"
