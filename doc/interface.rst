@@ -125,11 +125,15 @@ listed below.
    1.2      0x01                 0x01            0xD1F0_0101
    2.0      0x02                 0x00            0xD1F0_0200
    2.1      0x02                 0x01            0xD1F0_0201
+   3.0      0x03                 0x00            0xD1F0_0300
    =======  ===================  ==============  ===========
 
 The reset value in the register table is that of release 2.1. The RTL of the
 checkout is that of 2.0 and reads 0xD1F0_0200, and release 2.1 takes its
-``ID`` through the metal change (specification, section 12.3).
+``ID`` through the metal change (specification, section 12.3). The
+derivative ``difrx_m4``, release 3.0, reads 0xD1F0_0300 through a patch of
+the register file (specification, section 13.1). Every port, register and
+ordering rule of this document holds for it unchanged.
 
 3 Ordering and Conflicts
 ========================
