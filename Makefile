@@ -91,6 +91,7 @@ FLOW_SETTINGS := $(filter $(.VARIABLES),$(file <flow/config.mk) $(if $(LEVEL_CON
 
 include tools/equiv.mk
 include tools/sim.mk
+include tests/bench/bench.mk
 include flow/power.mk
 
 # =============================================================================
@@ -893,11 +894,11 @@ loop-settling:
 	$(PYTHON) model/loop_settling.py
 
 loop-settling-rtl: SIM_THREADS = 2
-loop-settling-rtl: $(RTL_SOURCES) $(SIM_CELLS) tb/difrx_tb.sv
+loop-settling-rtl: $(RTL_SOURCES) $(SIM_CELLS) $(BENCH_TB)
 	$(call sim_pass,difrx_tb,$(LOOP_LOGS)/settle_fast.log, \
-	  $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv +test=settle_fast +period_ns=8.333,BENCH PASS)
+	  $(SIM_MODELS) $(RTL_SOURCES) $(BENCH_TB) +test=settle_fast +period_ns=8.333,BENCH PASS)
 	$(call sim_pass,difrx_tb,$(LOOP_LOGS)/settle_slow.log, \
-	  $(SIM_MODELS) $(RTL_SOURCES) tb/difrx_tb.sv +test=settle_slow +period_ns=8.333,BENCH PASS)
+	  $(SIM_MODELS) $(RTL_SOURCES) $(BENCH_TB) +test=settle_slow +period_ns=8.333,BENCH PASS)
 	grep -h 'INFO settle_.*: \(sender\|[0-9]* pairs\|means\)' $(LOOP_LOGS)/settle_*.log
 
 # =============================================================================

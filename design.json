@@ -27,7 +27,7 @@
   "more_resets": [{"port": "rst_mac_n", "active": "low", "sync": false}],
   "bench": {
     "top": "difrx_tb",
-    "files": ["tb/difrx_tb.sv"],
+    "files": ["build/src/tb/difrx_tb.sv"],
     "inc": [],
     "data": ["tb/vectors"],
     "timescale": "1ns/1ps",

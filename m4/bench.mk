@@ -150,16 +150,16 @@ four-state: $(M4_BUILD)/sources.applied
 four-state: SIM_THREADS = 1
 
 # =============================================================================
-# ID of release 2.1
+# ID of release 3.0
 # =============================================================================
 
-# Benches that expect 0xD1F0_0201 must stop the derivative on its ID, on the
-# RTL and on the routed netlist.
+# Benches that still expect release 3.0's ID, 0xD1F0_0300, must stop the
+# derivative on its ID, on the RTL and on the routed netlist.
 M4_ID_BENCHES      = $(SIM_BUILD)/id-benches
-M4_ID_PATCH        = tests/cases/m4/id_0201.patch
+M4_ID_PATCH        = tests/cases/m4/id_0300.patch
 M4_ID_CASES        = $(SIM_BUILD)/id-cases
-M4_ID_REASON       = ID reads 0xd1f00300, expected 0xd1f00201 after power-up
-M4_FOUR_STATE_ID   = ID reads 0xd1f00300, expected 0xd1f00201 after reset
+M4_ID_REASON       = ID reads 0xd1f00500, expected 0xd1f00300 after power-up
+M4_FOUR_STATE_ID   = ID reads 0xd1f00500, expected 0xd1f00300 after reset
 
 .PHONY: m4-id-benches m4-id-cases
 
@@ -180,7 +180,7 @@ m4-id-cases: m4-id-benches $(SIM_CELLS)
 	  $(M4_ID_REASON))
 	$(call sim_fail,four_state_tb,$(M4_ID_CASES)/four_state.log, \
 	  $(SIM_MODELS) $(RTL_SOURCES) $(M4_ID_BENCHES)/tb/four_state_tb.sv,$(M4_FOUR_STATE_ID))
-	@echo "m4 ID cases: the benches of 0xD1F0_0201 stopped the derivative's RTL three times on its ID"
+	@echo "m4 ID cases: the benches of 0xD1F0_0300 stopped the derivative's RTL three times on its ID"
 
 # =============================================================================
 # Four-state reset of the routed netlist
@@ -202,9 +202,9 @@ m4-four-state-netlist: $(M4_ROUTED_NETLIST) m4-id-benches $(SIM_CELLS)
 	$(call sim_pass,four_state_tb,$(M4_NETLIST_LOGS)/four_state.log, \
 	  -DNETLIST $(SIM_MODELS) $(M4_ROUTED_NETLIST) $(FOUR_STATE_BENCH),no control output or divided clock unknown)
 	grep '^four-state' $(M4_NETLIST_LOGS)/four_state.log
-	$(call sim_fail,four_state_tb,$(M4_NETLIST_LOGS)/id_0201.log, \
+	$(call sim_fail,four_state_tb,$(M4_NETLIST_LOGS)/id_0300.log, \
 	  -DNETLIST $(SIM_MODELS) $(M4_ROUTED_NETLIST) $(M4_ID_BENCHES)/tb/four_state_tb.sv,$(M4_FOUR_STATE_ID))
-	@echo "m4 four-state netlist: clean from reset, and the bench of 0xD1F0_0201 was stopped on the ID"
+	@echo "m4 four-state netlist: clean from reset, and the bench of 0xD1F0_0300 was stopped on the ID"
 
 # =============================================================================
 # Model

@@ -65,7 +65,7 @@ REGISTER = {
     "COEF":          0x100,
 }
 
-BLOCK_ID        = 0xD1F0_0200
+BLOCK_ID        = 0xD1F0_0400
 DELAY_MIN       = 1
 DELAY_MAX       = 204
 

@@ -197,7 +197,7 @@ def test_timeline_conceals_missing_packet(missing=5):
 # Register port
 # -----------------------------------------------------------------------------
 
-def test_register_id(full_layer_revision=2, metal_revision=0):
+def test_register_id(full_layer_revision=4, metal_revision=0):
     assert Registers().read("ID") == 0xD1F0_0000 | full_layer_revision << 8 | metal_revision
 
 
