@@ -104,7 +104,7 @@ FOUR_STATE_LOG   = $(SIM_BUILD)/four_state.log
 FOUR_STATE_CASES = $(SIM_BUILD)/four-state-cases
 FOUR_STATE_RTL   = $(FOUR_STATE_CASES)/state_unreset
 FOUR_STATE_ID    = $(FOUR_STATE_CASES)/id_metal_revision
-BLOCK_ID_HEX    ?= d1f00200
+BLOCK_ID_HEX    ?= d1f00400
 ID_CASE_REASON   = ID reads 0xd1f00101, expected 0x$(BLOCK_ID_HEX) after reset
 NETLIST_LOG      = $(SIM_BUILD)/four_state_netlist.log
 
