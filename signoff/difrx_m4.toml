@@ -66,11 +66,28 @@ from   = ["rst_core_n", "rst_mac_n"]
 modes  = ["capture"]
 reason = "in test mode the reset synchronizers are bypassed, and rst_core_n and rst_mac_n are held inactive for the whole of every scan pattern, shift and capture"
 
+# rst_core_n clears every register with a reset, so its asynchronous
+# assertion meets no register that it keeps. rst_mac_n is asserted at once
+# on the clk_mac side alone and reaches clk_core through a synchronizer.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_mac_n"]
+from   = ["rst_core_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it covers"
+reason = "rst_core_n clears every register that has a reset, in every domain, so no register that it keeps reads logic that it clears; it is released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mac_n"]
+to     = ["u_clkrst.u_link_mac_rst_sync.meta", "u_clkrst.u_link_mac_rst_sync.q"]
+modes  = ["func"]
+reason = "rst_mac_n clears the clk_mac side of the slot link at once, and the clk_mac registers that it keeps, the STREAM_ID copy and its synchronizer, read no link logic; it is released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_mac_n"]
+to     = ["u_clkrst.u_link_core_rst_sync.meta"]
+modes  = ["func"]
+reason = "the clk_core side of the slot link samples rst_mac_n in a two-stage synchronizer, so it is asserted and released at a clk_core edge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -122,8 +122,10 @@ set_input_delay  {*}$mac_timing  -min 0.0   [get_ports rst_mac_n]
 # Exceptions
 # =============================================================================
 
-# The resets are asserted asynchronously and released through a synchronizer
-# in every domain, so their inputs are bounded to one clk_mac period.
+# rst_core_n is asserted asynchronously and released through a synchronizer
+# in every domain. rst_mac_n clears the clk_mac side at once and is sampled
+# by the clk_core side's synchronizer. Both inputs are bounded to one clk_mac
+# period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mac_n}]
 
 # Reset inputs keep no hold check, since their release is synchronized.
