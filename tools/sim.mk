@@ -156,7 +156,8 @@ four-state-netlist: $(LAYOUT_DEF) $(SIM_CELLS) $(FOUR_STATE_BENCH)
 # =============================================================================
 
 BENCH_TB         ?= tb/difrx_tb.sv
-BENCH_FILES      = $(SIM_MODELS) $(RTL_SOURCES) $(BENCH_TB)
+LINK_RESET_CHECK = tests/bench/difrx_link_reset_check.sv
+BENCH_FILES      = $(SIM_MODELS) $(RTL_SOURCES) $(BENCH_TB) $(LINK_RESET_CHECK)
 BENCH_LOGS       = $(SIM_BUILD)/bench
 BENCH_CASES      = $(SIM_BUILD)/bench-cases
 RESET_CROSSINGS  = handover reject return stream_id register coef
@@ -180,6 +181,12 @@ define bench_pass
 	grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1 | grep -q '^BENCH PASS$$' \
 	  || { tail -5 $(1); echo "$(1): ended without BENCH PASS"; exit 1; }
 endef
+
+# The link reset check is bound into difrx_clkrst, and the simulator only
+# warns when a bind finds no module, so a run must show its summary line.
+# $(call link_reset_check_ran,LOG)
+link_reset_check_ran = grep -q '^link reset check: [0-9]* changes' $(1) \
+                         || (echo "$(1): the link reset check did not run"; exit 1)
 
 # $(call bench_fail,LOG,ARGUMENTS,REASON)
 define bench_fail
@@ -205,6 +212,7 @@ reset-sweeps: $(RESET_SWEEPS)
 $(RESET_SWEEPS): reset-sweep-%: $(SIM_CELLS)
 	$(call bench_pass,$(BENCH_LOGS)/reset_sweep_$*.log,$(BENCH_FILES) +test=reset_sweep +crossing=$*)
 	grep 'INFO reset sweep' $(BENCH_LOGS)/reset_sweep_$*.log
+	$(call link_reset_check_ran,$(BENCH_LOGS)/reset_sweep_$*.log)
 
 # 65,540 late packets, past the saturation of CNT_LATE
 late-saturation: $(SIM_CELLS)
@@ -229,6 +237,7 @@ bench-latency: $(LATENCY_RUNS)
 $(LATENCY_RUNS): latency-%: $(SIM_CELLS)
 	$(call bench_pass,$(BENCH_LOGS)/latency_$*.log,$(BENCH_FILES) +test=$*)
 	grep 'INFO latency' $(BENCH_LOGS)/latency_$*.log
+	$(call link_reset_check_ran,$(BENCH_LOGS)/latency_$*.log)
 
 # Release 1.2's DELAY_CLAMPED: set by clamped writes, cleared by its W1C and
 # rst_core_n, kept through rst_mac_n
@@ -250,6 +259,11 @@ owned_reason                  = is a prediction, yet no slot was lost
 counters_patch                = tests/cases/resets/counters_unreset.patch
 counters_arguments            = --two-state=random:1 --two-state-module difrx +test=workload
 counters_reason               = at the end of the run
+
+# rst_mac_n clears the clk_core side of the slot link between clk_core edges
+link_reset_patch              = tests/cases/bench/link_reset_at_once.patch
+link_reset_arguments          = $(LINK_RESET_CHECK) +test=resets
+link_reset_reason             = link reset check: link_core_rst_n went to 0 at
 
 # Latency, one cycle late in the unit
 prediction_patch              = tests/cases/latency/prediction_late.patch
@@ -303,7 +317,7 @@ loop_kp_bit15_patch           = tests/cases/bench/loop_kp_bit15.patch
 loop_kp_bit15_arguments       = +test=registers
 loop_kp_bit15_reason          = LOOP_KP reads 0x00007fff, expected 0x0000ffff after writing 0xffffffff to LOOP_KP
 
-BENCH_CASE_NAMES    = owned counters prediction adaptation word predictor_held recovery_held \
+BENCH_CASE_NAMES    = owned counters link_reset prediction adaptation word predictor_held recovery_held \
                       id_metal_revision $(CLAMP_CASES) release_1p1_clamp release_1p1_coef
 BENCH_CASE_RUNS     = $(addprefix bench-case-,$(BENCH_CASE_NAMES))
 REGISTER_CASE_NAMES = loop_kp_bit15
