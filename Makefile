@@ -224,9 +224,15 @@ $(UNFILLED_GDS): $(UNFILLED_GDS).sha256
 
 # Active, metal and TopMetal1 fill go into the GDS alone, in the block's own
 # cell. The fill script finds the kit's layers by name in its layer map, and
-# the clock nets, which the fill keeps clear of, in the routed DEF.
+# the clock nets, which the fill keeps clear of, in a copy of the routed DEF
+# in which every net of the clock networks is marked as a clock net, the
+# scan clock's branches to the clock multiplexers included.
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-FILL_DEF            ?= $(FINAL_DEF)
+FILL_DEF             = $(FLOW_RESULTS)/fill_clocks.def
+
+$(FILL_DEF).sha256: $(FINAL_DEF) flow/clock_nets.tcl
+$(FILL_DEF): $(FILL_DEF).sha256
+	$(call layout,flow/clock_nets.tcl,$(FLOW_LOGS)/clock_nets.log)
 
 $(FINAL_GDS).sha256: $(UNFILLED_GDS) $(FILL_DEF) flow/fill.py
 $(FINAL_GDS): $(FINAL_GDS).sha256
@@ -632,7 +638,7 @@ else
 ci-place: check-floorplan-cases flow-cases check-floorplan early
 endif
 
-ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases eco-ci \
+ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases \
     m4-ci m4-ci-place
 
 # =============================================================================
@@ -643,14 +649,13 @@ ci: ci-function ci-place equiv equiv-cases model-check bench-latency bench-cases
 # checks, among them the testbench runs too long for CI, and then the
 # sign-off command. Run it as make -k signoff, so that
 # a failing own check does not hide the command's verdict. SIGNOFF_FLAGS
-# passes options such as --record. The block's part (releases 2.0 and 2.1)
-# and the derivative's part are targets of their own, which make -j2 runs
-# side by side.
+# passes options such as --record. The block's part and the derivative's
+# part are targets of their own, which make -j2 runs side by side.
 .PHONY: signoff signoff-block signoff-checks signoff-run
 
 signoff: signoff-block signoff-m4
 
-signoff-block: signoff-checks signoff-run eco-signoff
+signoff-block: signoff-checks signoff-run
 
 # The derivative's simulation checks run its patched benches with the read
 # check. The block's bench cases patch the block's RTL, and its settling
@@ -921,9 +926,6 @@ clean-flow:
 
 # A change list applied to the final layout with the spare cells alone
 include flow/metal_eco.mk
-
-# Release 2.1, a metal-only ECO on the final layout
-include eco/eco.mk
 
 # =============================================================================
 # Derivative

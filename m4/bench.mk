@@ -109,7 +109,8 @@ M4_BENCH_PLUSARGS := $(shell $(PYTHON) -c \
                        'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 M4_BENCH_LOGS      = $(BENCH_LOGS)/clamp.log $(foreach test,$(BENCH_TESTS),$(BENCH_LOGS)/latency_$(test).log)
 
-$(LATENCY_RUNS) bench-clamp: $(M4_BUILD)/sources.applied $(M4_READ_CHECK)
+$(LATENCY_RUNS) bench-clamp $(RESET_SWEEPS) late-saturation $(RANDOM_STARTS): \
+  $(M4_BUILD)/sources.applied $(M4_READ_CHECK)
 
 .PHONY: m4-bench
 

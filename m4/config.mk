@@ -36,11 +36,3 @@ FLOORPLAN_SCRIPTS       = flow/m4/floorplan.tcl flow/load.tcl flow/tracks.tcl fl
 # every sink stays 0.106 ns or more inside its window with the fill (runs
 # m4-cts-2 and m4-fill-2).
 export CLOCK_DIVIDED_OFFSET = 0.30
-
-# =============================================================================
-# Fill
-# =============================================================================
-
-# The fill reads the final database with every net of the clock networks
-# marked as a clock net, the scan clock's branches included.
-FILL_DEF                = $(FLOW_RESULTS)/fill_clocks.def

@@ -31,16 +31,8 @@ $(M4_BUILD)/sources.applied: $(M4_BUILD)/sources.applied.sha256
 $(M4_PATCHED_RTL): $(M4_BUILD)/sources.applied
 	test -f $@
 
-# =============================================================================
-# Fill
-# =============================================================================
-
 ifeq ($(LEVEL),difrx_m4)
 signoff-run ci-function early: $(M4_BUILD)/sources.applied
-
-$(FILL_DEF).sha256: $(FINAL_DEF) flow/m4/clock_nets.tcl
-$(FILL_DEF): $(FILL_DEF).sha256
-	$(call layout,flow/m4/clock_nets.tcl,$(FLOW_LOGS)/clock_nets.log)
 endif
 
 # =============================================================================
