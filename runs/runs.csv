@@ -72,3 +72,4 @@ m4-views-1,views,,,,,,,"difrx_m4 views and views-check: model arcs within 0.010 
 signoff-15,signoff,0.545,0.000,0.063,15,1,1842183,"whole run from a clean clone of b49e329, make -k -j2 signoff, 103 min 14 s, status 2: difrx (final DEF 119b6c59) SIGNOFF OPEN 29 passed, difrx_eco (d42c37ea) SIGNOFF OPEN 30 passed, difrx_m4 (e38c57d2) SIGNOFF OPEN 29 passed, each on TM2.c alone; every own check passed but the derivative's four-state run on its routed netlist, which had no rule to wait for the layout (fixed in 2abab5b and passed on the clone's netlist)"
 m4-release-1,release,0.545,0.000,0.063,15,1,1842183,"signoff run signoff/difrx_m4.toml --release in the clone of signoff-15, 14 min 45 s: SIGNOFF FAIL on drc (TM2.c) alone, 29 passed, record 19 of 19; release 3.0 handed off without sign-off"
 signoff-16,signoff,0.545,0.000,0.063,15,1,1842183,"the derivative's part alone from a clean clone of 39b8370 (make -k signoff-m4), 56 min 7 s, status 0: final DEF e38c57d2, every own check passed, SIGNOFF OPEN 29 passed, drc on TM2.c alone, record 19 of 19"
+loop-2,loop,,,,,,,"LOOP_KP 64, LOOP_KI 16 on the model over 72 start phases (25 distinct), DELAY 60 us, packets 3,100 to 3,115 lost: with the RTL's start offset settled within 10 ppm by packet 2,525 (+100 ppm) and 2,867 (-100 ppm), as released by 2,603 and 2,792; within 9.77 ppm after the burst"
