@@ -50,14 +50,16 @@ are both high.
 
 A transfer is requested by holding ``reg_req`` high, with ``reg_we``,
 ``reg_addr`` and ``reg_wdata``, until ``reg_ack`` is seen high. ``reg_ack`` is
-high for exactly one ``clk_div4`` cycle for each transfer, at least two cycles
-after the request is first sampled, and ``reg_rdata`` is valid in that cycle
-for a read (0 for a write). A write takes effect in the cycle of its
-``reg_ack``. The master may present the next request in the cycle after
-``reg_ack``, and the port never acknowledges two cycles in a row. A request
-that is withdrawn before its acknowledge is undefined. Transfers are
-performed one at a time in the order of their acknowledges, so a read that
-follows a write to the same address returns the written value.
+high for exactly one ``clk_div4`` cycle for each transfer, two to four cycles
+after the request is first sampled (two for a register, up to four for
+``COEF``), and ``reg_rdata`` is valid in that cycle for a read (0 for a
+write). A write takes effect in the cycle of its ``reg_ack`` and reaches the
+units that use it within 16 ``clk_div4`` cycles. The master may present the
+next request in the cycle after ``reg_ack``, and the port never acknowledges
+two cycles in a row. A request that is withdrawn before its acknowledge is
+undefined. Transfers are performed one at a time in the order of their
+acknowledges, so a read that follows a write to the same address returns
+the written value.
 
 2.2 Register map
 ----------------
@@ -83,7 +85,8 @@ addresses read 0 and ignore writes, and every access is acknowledged.
    0x006          LOOP_KP        RW   0            [15:0] proportional gain
    0x007          LOOP_KI        RW   0            [15:0] integral gain
    0x008          MU_SHIFT       RW   4            [3:0] predictor step 2^-MU_SHIFT
-   0x009          NCO_NOMINAL    RW   0x4000_0000  nominal NCO word, 2.30 unsigned
+   0x009          NCO_NOMINAL    RW   0x4000_0000  nominal NCO word, 2.30 unsigned,
+                                                   0x0010_0000 to 0xBFF0_0000
    0x00A          NCO_WORD       RO   0x4000_0000  current NCO word
    0x00B          LOOP_ERROR     RO   0            last loop error e, ps, signed
    0x010          CNT_ACCEPT     RO   0            packets accepted by the playout
@@ -99,9 +102,10 @@ addresses read 0 and ignore writes, and every access is acknowledged.
    =============  =============  ===  ===========  ======================================
 
 Counters are 16 bits wide, saturate at 0xFFFF and are cleared by
-``rst_core_n`` only. A write of ``DELAY`` below 1 stores 1 and above 204
-stores 204. Unused bits read 0. ``NCO_WORD`` reads ``NCO_NOMINAL`` whenever
-the loop holds no integral term and both gains are 0.
+``rst_core_n`` only. The data of a ``DELAY`` write is read as a 32-bit
+unsigned number, and a value below 1 stores 1 and one above 204 stores 204.
+Unused bits read 0. ``NCO_WORD`` reads ``NCO_NOMINAL`` whenever the loop
+holds no integral term and both gains are 0.
 
 From release 1.2, every write of ``DELAY`` whose 32-bit data lies outside
 1 to 204, the writes that are clamped, sets ``DELAY_CLAMPED``. A write of
@@ -148,8 +152,12 @@ below.
    ==================================================  ================================================
    coefficient access while the resampler runs         acknowledged, not performed; a read returns 0;
    (``IDLE`` = 0)                                      ``COEF_REFUSED`` is set
-   coefficient access after RUN is cleared, before     refused as above; software polls ``IDLE`` first
-   ``IDLE`` rises (at most 4 ``clk_div2`` cycles)
+   coefficient access after RUN is cleared, before     refused as above; software polls ``IDLE`` first.
+   ``IDLE`` rises (at most 4 ``clk_div2`` cycles)      No further output is attempted. Up to two
+                                                       outputs already attempted still appear, the
+                                                       last within 10 ``clk_div2`` cycles of the
+                                                       write's ``reg_ack``, and ``IDLE`` can rise
+                                                       before them
    coefficient access after RUN is set                 refused: ``IDLE`` falls in the first
                                                        ``clk_div2`` cycle that sees RUN
    W1C of a sticky bit in the cycle it is set again    the bit stays set
@@ -162,6 +170,8 @@ below.
                                                        as late and the slot returned at once
    handover and return of one slot                     cannot meet: the slot is on one side only
    packet handed over while RUN is clear               returned at once, not counted
+   packet handed over in the cycles of a RUN write     order free (taken as before or after the
+                                                       change)
    ``div_sync`` in phase                               no change
    ``div_sync`` out of phase                           divided clocks realigned at edge N+1,
                                                        ``SYNC_SLIP`` set

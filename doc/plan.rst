@@ -123,21 +123,29 @@ in the order below, and a packet that fails a check is consumed and dropped.
    Step  Check                                                On failure
    ====  ===================================================  ================
    1     header fields as in 3.1, TSF below 10^12             ``CNT_MALFORMED``
-   2     stream ID equals ``STREAM_ID``                       ``CNT_STREAM``
+   2     stream ID equals ``STREAM_ID`` as the ingress holds  ``CNT_STREAM``
+         it in the cycle after word 1 is taken
    3     the ingress owns the slot (section 6)                ``CNT_BUSY``
    4     ``s_axis_tlast`` on word 262 and on no earlier word  ``CNT_MALFORMED``
    ====  ===================================================  ================
 
-A packet whose count is not the previous written count plus one (modulo 16)
-is counted in ``CNT_SEQ_GAP`` and still written. Payload word i of slot s is
-written to macro s/2 at address 256 (s mod 2) + i. A packet that ends early
-or runs long leaves its slot owned by the ingress and is not handed over. A
-packet that runs long is dropped up to and including its ``s_axis_tlast``.
+A packet that ends before word 6 fails step 1. A write of ``STREAM_ID``
+reaches the ingress within 8 ``clk_mac`` cycles of its ``reg_ack``.
+
+A packet handed over with a count that is not the count of the previous
+packet handed over plus one (modulo 16) is counted in ``CNT_SEQ_GAP``. The
+first packet handed over after a reset is not compared. Payload word i of
+slot s is written to macro s/2 at address 256 (s mod 2) + i. A packet that
+ends early or runs long leaves its slot owned by the ingress and is not
+handed over. A packet that runs long is dropped up to and including its
+``s_axis_tlast``.
 
 ``s_axis_tready`` is low while either reset is asserted, until the slot link
 has left reset on the ``clk_mac`` side, and while a handover waits for its
-acknowledge. It is otherwise high, also
-for packets that are being dropped.
+acknowledge. For a handover it falls at the ``clk_mac`` edge after the last
+word is taken, so one more word can be taken, and stays low for at most 16
+``clk_mac`` cycles. It is otherwise high, also for packets that are being
+dropped.
 
 4 Clocks, Resets and Modes
 ==========================
@@ -290,7 +298,7 @@ toggling that slot's return bit, which the ingress synchronizes on
 
 The playout returns a slot at once, in the cycle that decides it, when:
 
-- it rejects the packet in it (early, late or wrong stream),
+- it rejects the packet in it (early or late),
 - it holds the slot while the run bit is clear,
 - it restarts, for every slot that it holds,
 
@@ -312,12 +320,14 @@ packet (sequence m, timestamp TSI\ :sub:`m`, TSF\ :sub:`m`) is
 
   D = clamp(TSI - TSI\ :sub:`m`, -4, 3) x 10^12 + (TSF - TSF\ :sub:`m`)
 
-and its error against the expected offset is E = D - (n - m) x P. The packet
-is accepted when -W < E < W, counted in ``CNT_EARLY`` when E >= W and in
-``CNT_LATE`` when E <= -W. An accepted packet's linear sender time is
-L = L\ :sub:`m` + D (64 bits, modulo 2^64), stored with its slot, and it
-becomes the last accepted packet. A packet for the slot being concealed is
-thus given the sequence 16 ahead, and a late one is rejected.
+and its error against the expected offset is E = D - (n - m) x P.
+TSI - TSI\ :sub:`m` is the difference of the two unsigned fields, so a
+stream must not cross the TSI wrap. The packet is accepted when -W < E < W,
+counted in ``CNT_EARLY`` when E >= W and in ``CNT_LATE`` when E <= -W. An
+accepted packet's linear sender time is L = L\ :sub:`m` + D (64 bits,
+modulo 2^64), stored with its slot, and it becomes the last accepted packet.
+A packet for the slot being concealed is thus given the sequence 16 ahead,
+and a late one is rejected.
 
 The first packet handed over after a start or restart is accepted without a
 test, with L = 0, and sets c to its own sequence.
@@ -362,6 +372,11 @@ the run bit goes to STOPPED from any state.
 A sequence decision waits while a handed-over packet is being decided, and
 no reorder-buffer read is issued in the cycle in which the playout stops.
 
+The first output follows the end of the start delay within 1 us. With an
+NCO word of 0.75 or more, a sequence is decided at most 2 us before the
+output of its first sample, and a held slot is returned at most 2 us before
+the output of its last sample, since at most 16 samples lie ahead of either.
+
 Every sample, received or predicted, passes through the predictor, which
 issues one sample every 6 ``clk_core`` cycles, so the playout pushes at most
 one sample every 6 cycles (20 Msps) against a draw of 15 Msps.
@@ -388,18 +403,24 @@ the resampler's read point,
   R = L\ :sub:`p` + (i - f) x Ts + (phase x Ts) / 2^30
 
 where L\ :sub:`p` is the linear time of the slot being pushed, i the index of
-the next sample to push, f the FIFO's occupancy and phase the NCO phase
-(30 bits). The buffered sender time is B = L - R, and the loop error is
+the next sample to push, f the FIFO's occupancy as its write side counts it
+and phase the NCO phase (30 bits). All four are taken in the pair's cycle.
+The resampler updates its phase up to 3 ``clk_div2`` cycles before the
+step's samples leave the FIFO, so R can be one sample period off. The
+buffered sender time is B = L - R, and the loop error is
 e = sat32(B - ``DELAY`` x 10^6). The error crosses into ``clk_div4`` with a
 toggle, and the loop computes, within 6 ``clk_div4`` cycles,
 
   p = (e x ``LOOP_KP``) >>> 8
   I = sat32(I + ((e x ``LOOP_KI``) >>> 16))
-  word = ``NCO_NOMINAL`` + clamp(p + I, -2^20, 2^20)
+  word = (``NCO_NOMINAL`` + clamp(p + I, -2^20, 2^20)) mod 2^32
 
 where ``>>>`` is an arithmetic shift. Without a pair, as for a lost or
-rejected packet, I and the word hold. At a restart I holds its value. With
-both gains 0 the word equals ``NCO_NOMINAL``.
+rejected packet, I holds, and the word follows a write of ``LOOP_KP`` or
+``NCO_NOMINAL`` within 4 ``clk_div4`` cycles, with the last e. I is cleared
+by ``rst_core_n`` only, and holds through a restart, a change of RUN and
+``rst_mac_n``. With both gains 0 the word is
+``NCO_NOMINAL`` + clamp(I, -2^20, 2^20), and ``NCO_NOMINAL`` when I is 0.
 
 6.5.1 Loop dynamics
 ~~~~~~~~~~~~~~~~~~~
@@ -573,14 +594,20 @@ previous sample (delayed LMS), so that prediction and update of one sample can
 share the six multipliers over 6 cycles, and a prediction completes within 8
 cycles of its issue.
 
+When the playout stops, the samples in the sample FIFO and the predictions
+still owed, 16 at most, have passed the predictor but are not output.
+
 6.7 Resampler
 -------------
 
 The NCO keeps a 30-bit phase and adds the 32-bit word (two integer and 30
 fractional bits, 1.0 = 0x4000_0000) once per output sample. The integer part
-of the sum is the number of samples (0 to 3) that are shifted from the FIFO
-into an 8-sample history h(0) (newest) to h(7), and the remainder is the new
-phase. The output is
+of the sum, taken modulo 4, is the number of samples (0 to 3) that are
+shifted from the FIFO into an 8-sample history h(0) (newest) to h(7), and
+the remainder is the new phase. The word must therefore not exceed 3.0
+(0xC000_0000) and must not wrap below 0, which holds at any correction for
+``NCO_NOMINAL`` from 0x0010_0000 to 0xBFF0_0000. The output is, with the
+new phase,
 
   y = sat16((sum over t = 0..7 of c(phase[29:24], t) h(t) + 2^14) >>> 15)
 
@@ -596,8 +623,9 @@ each output, ``smp_data`` holds I in [31:16] and Q in [15:0], and
 
 When the run bit is set, the history and phase are cleared and the first
 output is attempted once the FIFO holds at least 4 samples. When it is
-cleared, the resampler finishes the current output sample, stops and sets
-``IDLE``.
+cleared, no further output is attempted. Up to two outputs already attempted
+still appear, the last within 10 ``clk_div2`` cycles of the write's
+``reg_ack``, and ``IDLE`` can rise before them.
 
 7 Floorplan
 ===========
@@ -707,8 +735,8 @@ The routed layout is timed without its fill, which is drawn in the GDS
 alone. Each clock's sinks are therefore kept 0.12 ns inside the early edge
 of the insertion window (0.1 ns of margin and 0.02 ns for the ECO's own
 estimate of new clock nets), and further inside the late edge by the delay
-that the fill adds to that clock (run fill-3). The aims of the ECO stage at
-the slow corner, without fill, are listed below.
+that the fill adds to that clock (runs fill-3 and fill-4). The aims of the
+ECO stage at the slow corner, without fill, are listed below.
 
 .. table::
 
@@ -717,7 +745,7 @@ the slow corner, without fill, are listed below.
                              (ns)           sink (ns)     (ns)
    ==========  ============  =============  ============  ===============
    clk_core    2.2 to 2.7    0.09           2.32          2.49
-   clk_mac     2.2 to 2.7    0.03           2.32          2.55
+   clk_mac     2.2 to 2.7    0.07           2.32          2.51
    clk_div2    2.5 to 3.0    0.08           2.62          2.80
    clk_div4    2.5 to 3.0    0.08           2.62          2.80
    ==========  ============  =============  ============  ===============
