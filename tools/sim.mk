@@ -260,10 +260,14 @@ counters_patch                = tests/cases/resets/counters_unreset.patch
 counters_arguments            = --two-state=random:1 --two-state-module difrx +test=workload
 counters_reason               = at the end of the run
 
-# rst_mac_n clears the clk_core side of the slot link between clk_core edges
+# rst_mac_n clears the clk_core side of the slot link between clk_core
+# edges, or never reaches it
 link_reset_patch              = tests/cases/bench/link_reset_at_once.patch
 link_reset_arguments          = $(LINK_RESET_CHECK) +test=resets
 link_reset_reason             = link reset check: link_core_rst_n went to 0 at
+link_ignored_patch            = tests/cases/bench/link_reset_ignored.patch
+link_ignored_arguments        = $(LINK_RESET_CHECK) +test=resets
+link_ignored_reason           = link reset check: link_core_rst_n not low 3 clk_core edges after rst_mac_n fell
 
 # Latency, one cycle late in the unit
 prediction_patch              = tests/cases/latency/prediction_late.patch
@@ -317,7 +321,7 @@ loop_kp_bit15_patch           = tests/cases/bench/loop_kp_bit15.patch
 loop_kp_bit15_arguments       = +test=registers
 loop_kp_bit15_reason          = LOOP_KP reads 0x00007fff, expected 0x0000ffff after writing 0xffffffff to LOOP_KP
 
-BENCH_CASE_NAMES    = owned counters link_reset prediction adaptation word predictor_held recovery_held \
+BENCH_CASE_NAMES    = owned counters link_reset link_ignored prediction adaptation word predictor_held recovery_held \
                       id_metal_revision $(CLAMP_CASES) release_1p1_clamp release_1p1_coef
 BENCH_CASE_RUNS     = $(addprefix bench-case-,$(BENCH_CASE_NAMES))
 REGISTER_CASE_NAMES = loop_kp_bit15
