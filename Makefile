@@ -136,7 +136,7 @@ $(PLACED_IMAGE): $(PLACED_IMAGE).sha256
 
 # Each later stage starts from the database of the one before, so a change
 # reruns the flow from the stage that it touches.
-TIMING_SCRIPTS = flow/load_corners.tcl flow/timing_report.tcl flow/supply_check.tcl
+TIMING_SCRIPTS = flow/load_corners.tcl flow/timing_report.tcl flow/supply_check.tcl flow/link_clear_arcs.tcl
 
 .PHONY: stitch cts route eco final gds
 stitch:  $(STITCHED_DB)
@@ -334,7 +334,56 @@ check-utilization: $(LAYOUT_DEF)
 check-topmetal2: $(LAYOUT_GDS)
 	$(PYTHON) scripts/check_topmetal2.py $(LAYOUT_GDS)
 
-check-layout: clock-report check-utilization check-topmetal2 check-footprint
+check-layout: clock-report check-utilization check-topmetal2 check-footprint link-reset-timing
+
+# Paths from the clk_core link reset through the reset pins' clear arcs into
+# the registers that rst_mac_n keeps, which the timer leaves out by default,
+# at both corners, and the order in which rst_mac_n reaches the clk_core
+# link synchronizer and the toggles that the clk_mac side clears.
+.PHONY: link-reset-timing link-reset-timing-cases
+LINK_RESET_REPORTS = $(foreach mode,timing order,$(foreach corner,slow fast,$(FLOW_REPORTS)/link_reset_$(mode)_$(corner).rpt))
+
+# $(call link_reset,MODE,CORNER,SPEF,REPORT,INPUT)
+link_reset = LINK_MODE=$(1) LINK_CORNER=$(2) SPEF_FILE=$(3) LINK_REPORT=$(4) $(5) \
+               openroad -no_splash -exit scripts/link_reset_timing.tcl
+
+# $(call link_reset_layout,MODE,CORNER,SPEF)
+define link_reset_layout
+	$(call link_reset,$(1),$(2),$(3),$(FLOW_REPORTS)/link_reset_$(1)_$(2).rpt,DEF_FILE=$(LAYOUT_DEF)) \
+	  > $(FLOW_LOGS)/link_reset_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/link_reset_$(1)_$(2).log; exit 1; }
+endef
+
+link-reset-timing: $(LAYOUT_DEF) $(SLOW_SPEF) $(FAST_SPEF) scripts/link_reset_timing.tcl
+	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(call link_reset_layout,timing,slow,$(SLOW_SPEF))
+	$(call link_reset_layout,timing,fast,$(FAST_SPEF))
+	$(call link_reset_layout,order,slow,$(SLOW_SPEF))
+	$(call link_reset_layout,order,fast,$(FAST_SPEF))
+	cat $(LINK_RESET_REPORTS)
+
+# The previous link reset, which rst_mac_n cleared at once, in a netlist
+# synthesized from a copy of the RTL, and the synthesized netlist with
+# rst_mac_n delayed on its way to the link synchronizer
+LINK_RESET_CASE = $(FLOW_BUILD)/link-reset-case
+
+link-reset-timing-cases: $(SYNTH_NETLIST) scripts/link_reset_timing.tcl tests/cases/bench/link_reset_at_once.patch \
+                         tests/cases/link_reset/late_reset_input.tcl
+	rm -rf $(LINK_RESET_CASE)
+	mkdir -p $(LINK_RESET_CASE)
+	cp --parents $(RTL_SOURCES) $(LINK_RESET_CASE)
+	patch -s -p1 -d $(LINK_RESET_CASE) < tests/cases/bench/link_reset_at_once.patch
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(LINK_RESET_CASE)/flow \
+	  SYNTH_NETLIST=$(LINK_RESET_CASE)/difrx.v RTL_SOURCES="$(addprefix $(LINK_RESET_CASE)/,$(RTL_SOURCES))" \
+	  > $(LINK_RESET_CASE)/synth.log 2>&1 || { tail -20 $(LINK_RESET_CASE)/synth.log; exit 1; }
+	$(call expect_failure,$(LINK_RESET_CASE)/timing.log,rst_mac_n clears the clk_core link synchronizer, \
+	  $(call link_reset,timing,slow,,$(LINK_RESET_CASE)/timing.rpt,NETLIST_FILE=$(LINK_RESET_CASE)/difrx.v))
+	$(call expect_failure,$(LINK_RESET_CASE)/order.log,does not reach the data input, \
+	  $(call link_reset,order,slow,,$(LINK_RESET_CASE)/order.rpt,NETLIST_FILE=$(LINK_RESET_CASE)/difrx.v))
+	$(call expect_failure,$(LINK_RESET_CASE)/late_reset.log,before rst_mac_n reaches the link synchronizer, \
+	  $(call link_reset,order,slow,,$(LINK_RESET_CASE)/late_reset.rpt,NETLIST_FILE=$(SYNTH_NETLIST) \
+	    LINK_EXTRA_TCL=tests/cases/link_reset/late_reset_input.tcl))
+	@echo "link reset cases: the previous link reset and a late reset input were stopped"
 
 # The footprint written from the block's LEF must equal the record that the
 # outline and pins were taken from, release 1.2's.
@@ -376,6 +425,7 @@ layout-cases: $(STITCHED_DB) $(FINAL_DEF) $(VIEW_LEF)
 	$(call expect_failure,$(LAYOUT_CASES)/utilization.log,is over, \
 	  $(PYTHON) scripts/check_utilization.py --def tests/cases/utilization/overfull.def \
 	    --lef $(LAYOUT_LEFS) --max-pct $(UTILIZATION_MAX))
+	$(MAKE) --no-print-directory link-reset-timing-cases
 	@echo "layout cases: every bad input was stopped for its own reason"
 
 # Bad inputs in tests/cases that the flow's own checks must stop, each for

@@ -24,6 +24,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 source flow/timing_report.tcl
 source flow/eco_procs.tcl
+if {$mode eq "func"} {
+  source flow/link_clear_arcs.tcl
+}
 
 set block [ord::get_db_block]
 set record [open $::env(FLOW_REPORTS)/eco_$mode.rpt w]

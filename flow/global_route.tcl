@@ -10,6 +10,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 source flow/timing_report.tcl
+source flow/link_clear_arcs.tcl
 
 # =============================================================================
 # Global routing

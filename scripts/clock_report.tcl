@@ -190,7 +190,10 @@ foreach clock $divided_clocks {
     set widest 0.0
     set widest_pair ""
     foreach end $ends {
-      set launch  [get_name [get_cells -of_objects [get_property $end startpoint]]]
+      # A path from an input port, such as rst_core_n, joins no register pair.
+      set launch_cells [get_cells -of_objects [get_property $end startpoint]]
+      if {[llength $launch_cells] != 1} continue
+      set launch  [get_name $launch_cells]
       set capture [get_name [get_cells -of_objects [get_property $end endpoint]]]
       if {![dict exists $latency $launch] || ![dict exists $latency $capture]} continue
       if {[dict exists $seen "$launch $capture"]} continue
