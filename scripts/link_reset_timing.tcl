@@ -210,7 +210,8 @@ if {![llength $ends]} {
   fail "rst_mac_n does not reach the data input of the clk_core link synchronizer"
   finish
 }
-set reset_arrival [expr {[arrival [lindex $ends 0]] - [clock_arrival $synchronizer]}]
+set reset_arrival [arrival [lindex $ends 0]]
+set reset_arrival [expr {$reset_arrival - [clock_arrival $synchronizer]}]
 
 set toggles [get_pins u_playout/u_sync_link/meta*/D]
 set ends [find_timing_paths -from [get_ports rst_mac_n] -to $toggles -path_delay min \
@@ -218,18 +219,23 @@ set ends [find_timing_paths -from [get_ports rst_mac_n] -to $toggles -path_delay
 set out [open $report a]
 puts $out "arrivals from rst_mac_n less the synchronizer's clock arrival, ns"
 puts $out [format "  %-58s %8.3f" "clk_core link synchronizer, latest" $reset_arrival]
-set earliest {}
+# Path ends are read out before any pin is queried, which can start a new
+# search and leave them stale.
+set toggle_arrivals {}
 foreach end $ends {
-  set pin [get_property $end endpoint]
-  set time [expr {[arrival $end] - [clock_arrival $pin]}]
+  lappend toggle_arrivals [get_property $end endpoint] [arrival $end]
+}
+set earliest {}
+foreach {pin time} $toggle_arrivals {
+  set time [expr {$time - [clock_arrival $pin]}]
   puts $out [format "  %-58s %8.3f" [get_full_name $pin] $time]
   if {$earliest eq "" || $time < $earliest} {
     set earliest $time
   }
 }
 close $out
-if {[llength $ends] != [llength $toggles] || ![llength $toggles]} {
-  fail "rst_mac_n reaches [llength $ends] of [llength $toggles] toggle synchronizer inputs"
+if {[llength $toggle_arrivals] != 2 * [llength $toggles] || ![llength $toggles]} {
+  fail "rst_mac_n reaches [expr {[llength $toggle_arrivals] / 2}] of [llength $toggles] toggle synchronizer inputs"
 } else {
   set margin [expr {$earliest - $reset_arrival}]
   set out [open $report a]
