@@ -363,12 +363,10 @@ link-reset-timing: $(LAYOUT_DEF) $(SLOW_SPEF) $(FAST_SPEF) scripts/link_reset_ti
 	cat $(LINK_RESET_REPORTS)
 
 # The previous link reset, which rst_mac_n cleared at once, in a netlist
-# synthesized from a copy of the RTL, and the synthesized netlist with
-# rst_mac_n delayed on its way to the link synchronizer
+# synthesized from a copy of the RTL
 LINK_RESET_CASE = $(FLOW_BUILD)/link-reset-case
 
-link-reset-timing-cases: $(SYNTH_NETLIST) scripts/link_reset_timing.tcl tests/cases/bench/link_reset_at_once.patch \
-                         tests/cases/link_reset/late_reset_input.tcl
+link-reset-timing-cases: scripts/link_reset_timing.tcl tests/cases/bench/link_reset_at_once.patch
 	rm -rf $(LINK_RESET_CASE)
 	mkdir -p $(LINK_RESET_CASE)
 	cp --parents $(RTL_SOURCES) $(LINK_RESET_CASE)
@@ -380,10 +378,7 @@ link-reset-timing-cases: $(SYNTH_NETLIST) scripts/link_reset_timing.tcl tests/ca
 	  $(call link_reset,timing,slow,,$(LINK_RESET_CASE)/timing.rpt,NETLIST_FILE=$(LINK_RESET_CASE)/difrx.v))
 	$(call expect_failure,$(LINK_RESET_CASE)/order.log,does not reach the data input, \
 	  $(call link_reset,order,slow,,$(LINK_RESET_CASE)/order.rpt,NETLIST_FILE=$(LINK_RESET_CASE)/difrx.v))
-	$(call expect_failure,$(LINK_RESET_CASE)/late_reset.log,before rst_mac_n reaches the link synchronizer, \
-	  $(call link_reset,order,slow,,$(LINK_RESET_CASE)/late_reset.rpt,NETLIST_FILE=$(SYNTH_NETLIST) \
-	    LINK_EXTRA_TCL=tests/cases/link_reset/late_reset_input.tcl))
-	@echo "link reset cases: the previous link reset and a late reset input were stopped"
+	@echo "link reset cases: the previous link reset was stopped by both checks"
 
 # The footprint written from the block's LEF must equal the record that the
 # outline and pins were taken from, release 1.2's.

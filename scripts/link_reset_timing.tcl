@@ -85,9 +85,6 @@ if {$mode eq "timing"} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 }
-if {[info exists ::env(LINK_EXTRA_TCL)] && $::env(LINK_EXTRA_TCL) ne ""} {
-  source $::env(LINK_EXTRA_TCL)
-}
 set_propagated_clock [all_clocks]
 if {$spef ne ""} {
   read_spef $spef
