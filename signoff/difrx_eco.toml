@@ -81,11 +81,21 @@ from   = ["rst_core_n", "rst_mac_n"]
 modes  = ["capture"]
 reason = "in test mode the reset synchronizers are bypassed, and rst_core_n and rst_mac_n are held inactive for the whole of every scan pattern, shift and capture"
 
+# Narrowed to what the reasons cover. Release 2.1 clears the clk_core side
+# of the slot link from rst_mac_n at once, which no entry covers, so this
+# configuration lists that crossing; release 4.0 samples rst_mac_n there.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_mac_n"]
+from   = ["rst_core_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it covers"
+reason = "rst_core_n clears every register that has a reset, in every domain, so no register that it keeps reads logic that it clears; it is released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mac_n"]
+to     = ["u_clkrst.u_link_mac_rst_sync.meta", "u_clkrst.u_link_mac_rst_sync.q"]
+modes  = ["func"]
+reason = "rst_mac_n clears the clk_mac side of the slot link at once, and the clk_mac registers that it keeps, the STREAM_ID copy and its synchronizer, read no link logic; it is released through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
