@@ -476,3 +476,82 @@ run that covers each.
        copy is shown to pass the bench, its synthesized netlist's bench and
        equivalence without the check.
      - Bad copy capture_first_edge (``make m4-read-cases``)
+
+7 Slot Link Reset (Releases 4.0 and 5.0)
+========================================
+
+A ``rst_mac_n`` alone in mid-traffic could stop the sample stream in
+releases 2.1 and 3.0. It cleared the ``clk_core`` side of the slot link
+asynchronously, and registers that it keeps (the owed predictions, the
+predictor's stage, the sample FIFO's write side, the event counters and the
+recovery pair) sampled the link's logic as it changed between edges. The
+fix, ``rst_mac_n`` sampled by the ``clk_core`` link synchronizer
+(specification, section 4.3), was then read against the specification, the
+ports document and the RTL by a reviewer who had no part in it. The fault
+and the findings of that reading are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``rst_mac_n`` falls in a ``clk_core`` cycle that takes an issue. The
+       link reset clears the playout's state at once, and ``owed_count``,
+       which ``rst_mac_n`` keeps, takes the falling ``issue_taken`` inside
+       its setup window. A split of one between ``owed_count`` and the
+       predictor's answers leaves the playout waiting for a prediction that
+       never comes, and the stream stops until ``rst_core_n``.
+     - high
+     - The ``clk_core`` side of the link samples ``rst_mac_n`` in its
+       synchronizer, so it is asserted and released at a ``clk_core`` edge.
+       The sign-off configurations list ``rst_mac_n`` as a reset into the
+       ``clk_mac`` chain and as a synchronized input into the ``clk_core``
+       chain.
+     - Link reset check in every bench run, bad copy link_reset
+       (``make bench-cases``), crossing check of both configurations
+   * - L2
+     - The ``clk_mac`` side still clears the ingress's event toggles at
+       once. If a toggle's synchronizer took the cleared toggle one edge
+       before the link reset's synchronizer took ``rst_mac_n``, a counter
+       that ``rst_mac_n`` keeps counted it (shown with a 2 ns delay on the
+       synchronizer's input in a simulation copy).
+     - medium
+     - The playout takes the event toggles one cycle late, so the link
+       reset drops such a change too. The order of the two arrivals is
+       measured on each layout.
+     - ``make link-reset-timing`` (order), runs flow-3 and m4-flow-1
+   * - L3
+     - The timer leaves paths through reset pins out, so the paths from the
+       link synchronizer through the link registers' clear arcs into the
+       registers that ``rst_mac_n`` keeps were untimed. On the first layout
+       of the fix they missed by up to 0.321 ns at the slow corner.
+     - medium
+     - The flow times those clear arcs alone in its repairs
+       (flow/link_clear_arcs.tcl), and the layout check measures them at
+       both corners.
+     - ``make link-reset-timing`` (timing), runs flow-3 and m4-flow-1
+   * - L4
+     - A copy whose ``clk_core`` side ignores ``rst_mac_n`` passed the
+       first form of the link reset check.
+     - low
+     - The check also requires ``link_core_rst_n`` to fall within three
+       ``clk_core`` edges of ``rst_mac_n`` and to rise within three of its
+       release.
+     - Bad copy link_ignored (``make bench-cases``)
+   * - L5
+     - Specification section 4.3 and integration notes section 4 still
+       said that both resets take effect at once on both sides.
+     - low
+     - Both state the delay of the ``clk_core`` side and that ``clk_core``
+       must run while ``rst_mac_n`` is low.
+     - Specification 4.3, integration notes section 4
+
+No simulation shows the order of L2, because the bench runs without
+delays, and the margin branch of the order check has no bad input of its
+own, since the open timer offers no annotated delay. The slot ownership
+models of section 9.1 were not run again for the ``clk_core`` side's delay.

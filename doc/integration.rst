@@ -403,11 +403,13 @@ its margins are not given.
 4 Resets
 ========
 
-Both resets are asserted asynchronously and released inside the block
-through synchronizers. Each must stay asserted for at least 16 ``clk_core``
-cycles. Either reset clears the slot link on both sides. ``rst_mac_n`` alone
-keeps the registers, counters, coefficients and loop state, and the stream
-resumes with a new de-jitter wait.
+Both resets are released inside the block through synchronizers. Each
+must stay asserted for at least 16 ``clk_core`` cycles. ``rst_core_n`` acts
+at once. ``rst_mac_n`` acts at once on the ingress and is sampled on
+``clk_core`` for the playout's side of the slot link, so ``clk_core`` must
+run while it is low. Either reset clears the slot link on both sides.
+``rst_mac_n`` alone keeps the registers, counters, coefficients and loop
+state, and the stream resumes with a new de-jitter wait.
 
 5 Test
 ======

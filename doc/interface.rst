@@ -72,7 +72,7 @@ addresses read 0 and ignore writes, and every access is acknowledged.
    =============  =============  ===  ===========  ======================================
    Address        Name           Acc  Reset        Function
    =============  =============  ===  ===========  ======================================
-   0x000          ID             RO   0xD1F0_0201  block identifier, [15:8] full-layer
+   0x000          ID             RO   0xD1F0_0400  block identifier, [15:8] full-layer
                                                    revision, [7:0] metal revision
    0x001          CTRL           RW   0            [0] RUN: starts playout and resampler
    0x002          STATUS         RW   0x1          [0] IDLE (RO), [1] PLAYING (RO),
@@ -130,14 +130,16 @@ listed below.
    2.0      0x02                 0x00            0xD1F0_0200
    2.1      0x02                 0x01            0xD1F0_0201
    3.0      0x03                 0x00            0xD1F0_0300
+   4.0      0x04                 0x00            0xD1F0_0400
+   5.0      0x05                 0x00            0xD1F0_0500
    =======  ===================  ==============  ===========
 
-The reset value in the register table is that of release 2.1. The RTL of the
-checkout is that of 2.0 and reads 0xD1F0_0200, and release 2.1 takes its
-``ID`` through the metal change (specification, section 12.3). The
-derivative ``difrx_m4``, release 3.0, reads 0xD1F0_0300 through a patch of
-the register file (specification, section 13.1). Every port, register and
-ordering rule of this document holds for it unchanged.
+The reset value in the register table is that of release 4.0, the block
+laid out again with the slot link reset of specification section 4.3.
+Release 5.0 is the derivative ``difrx_m4`` laid out again with the same
+change, and reads 0xD1F0_0500 through a patch of the register file
+(specification, section 13.1). Every port, register and ordering rule of
+this document holds for it unchanged.
 
 3 Ordering and Conflicts
 ========================
@@ -180,9 +182,10 @@ below.
    ``rst_core_n`` alone                                every register of section 2.2 returns to its
                                                        reset value, slot link cleared on both sides,
                                                        ``s_axis_tready`` low until release
-   ``rst_mac_n`` alone                                 slot link cleared on both sides, playout to
-                                                       WAITING (STOPPED if RUN is clear), registers,
-                                                       counters and coefficients kept
+   ``rst_mac_n`` alone                                 slot link cleared on both sides, the playout's
+                                                       side from the second or third ``clk_core`` edge,
+                                                       playout to WAITING (STOPPED if RUN is clear),
+                                                       registers, counters and coefficients kept
    both resets together                                as ``rst_core_n``
    ==================================================  ================================================
 

@@ -196,9 +196,11 @@ every later pulse in phase.
 4.3 Resets
 ----------
 
-The resets are listed below. Each is asserted asynchronously and released
-through a two-stage synchronizer in every clock domain that it covers, since
-every clock keeps running in reset.
+The resets are listed below. Each is released through a two-stage
+synchronizer in every clock domain that it covers, since every clock keeps
+running in reset. ``rst_core_n`` is asserted asynchronously in every domain.
+``rst_mac_n`` is asserted asynchronously on the ``clk_mac`` side of the slot
+link and through its synchronizer on the ``clk_core`` side.
 
 .. table::
 
@@ -212,18 +214,33 @@ every clock keeps running in reset.
                                                                      cycles
    ==========  ======  ============================================  =========
 
-The slot link is cleared by either reset, on both sides at once, so that
-ownership of the sixteen slots can never be split between a side that was
-reset and one that was not. After ``rst_mac_n`` alone, every slot belongs to
-the ingress, the playout waits for a first packet as after power-up, and the
+The slot link is cleared by either reset on both sides, so that ownership
+of the sixteen slots can never be split between a side that was reset and
+one that was not. After ``rst_mac_n`` alone, every slot belongs to the
+ingress, the playout waits for a first packet as after power-up, and the
 registers, counters, coefficients, loop state and predictor weights keep
-their values. The copy of ``STREAM_ID`` on ``clk_mac`` is cleared by
-``rst_core_n`` only.
+their values. The samples already in the sample FIFO are still output, and
+the resampler's and the predictor's histories are kept. The copy of
+``STREAM_ID`` on ``clk_mac`` is cleared by ``rst_core_n`` only.
 
-The minimum length covers the slowest release. Assertion takes effect at
-once, and release takes three cycles of the slowest domain, ``clk_div4``
-(100 ns), plus one cycle for the port register. 16 ``clk_core`` cycles
-(133 ns) exceeds that.
+``rst_core_n`` takes effect at once. ``rst_mac_n`` takes effect at once on
+the ``clk_mac`` side, where ``s_axis_tready`` falls, and at the second or
+third ``clk_core`` edge after it falls on the ``clk_core`` side, which works
+as in normal operation until then. The ``clk_core`` side is asserted and
+released at a ``clk_core`` edge because the registers that ``rst_mac_n``
+keeps (the owed predictions, the predictor's stage, the sample FIFO's write
+side, the event counters and the recovery pair) read the link's logic, and a
+clear between edges could leave them inconsistent. The ``clk_mac`` side
+clears the ingress's event toggles at once, and the playout takes them one
+cycle later than the link reset's synchronizer could, so a toggle that the
+reset clears is never counted, even if its synchronizer takes it one edge
+before the reset's.
+
+The minimum length covers the slowest release. Release takes three cycles
+of the slowest domain, ``clk_div4`` (100 ns), plus one cycle for the port
+register. 16 ``clk_core`` cycles (133 ns) exceeds that, and keeps the
+``clk_core`` side of the link in reset for at least 13 ``clk_core`` cycles
+after ``rst_mac_n`` alone. ``clk_core`` must run while ``rst_mac_n`` is low.
 
 While the link is in reset or being released, ``s_axis_tready`` is low.
 ``reg_ack`` stays low while the register port is in reset.
