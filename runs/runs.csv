@@ -73,3 +73,7 @@ signoff-15,signoff,0.545,0.000,0.063,15,1,1842183,"whole run from a clean clone 
 m4-release-1,release,0.545,0.000,0.063,15,1,1842183,"signoff run signoff/difrx_m4.toml --release in the clone of signoff-15, 14 min 45 s: SIGNOFF FAIL on drc (TM2.c) alone, 29 passed, record 19 of 19; release 3.0 handed off without sign-off"
 signoff-16,signoff,0.545,0.000,0.063,15,1,1842183,"the derivative's part alone from a clean clone of 39b8370 (make -k signoff-m4), 56 min 7 s, status 0: final DEF e38c57d2, every own check passed, SIGNOFF OPEN 29 passed, drc on TM2.c alone, record 19 of 19"
 loop-2,loop,,,,,,,"LOOP_KP 64, LOOP_KI 16 on the model over 72 start phases (25 distinct), DELAY 60 us, packets 3,100 to 3,115 lost: with the RTL's start offset settled within 10 ppm by packet 2,525 (+100 ppm) and 2,867 (-100 ppm), as released by 2,603 and 2,792; within 9.77 ppm after the burst"
+reset-1,crossings,,,,,,,"before the fix, on the released block layout (final DEF 119b6c59): the crossing check with the entry narrowed to what its reason covers failed on rst_mac_n into u_clkrst.u_link_core_rst_sync (2 crossings unlisted); the bench's link reset check stopped the previous RTL at the first rst_mac_n alone"
+flow-3,final,0.765,0.000,0.071,0,0,2017647,"release 4.0 of the block: first layout cabd94e8 missed by 0.321 ns through the link registers' clear arcs (slow); with those arcs timed in the flow's repairs, final DEF fd84f382 meets them (0.765 ns setup, 0.071 ns hold on the worst kept endpoints), toggle order margin 0.811 ns; latency difference 0.457 ns"
+m4-flow-1,final,0.813,0.000,0.073,0,0,1841735,"release 5.0 of the derivative, final DEF e0e6673f: link clear arcs met (0.814 ns setup, 0.073 ns hold on the worst kept endpoints), toggle order margin 0.694 ns; latency difference 0.400 ns"
+signoff-17,signoff,0.563,0.000,0.047,0,1,2017647,"whole run from a clean clone of a6d06c4 with --record, make -k -j2 signoff, 74 min 55 s, status 0: difrx (fd84f382) and difrx_m4 (e0e6673f) each SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; every own check passed; figures of the block: setup 0.644 ns (recovery 0.563), hold 0.071 func and 0.098 shift and capture, 22.18 mW; of the derivative: setup 0.706 ns (recovery 0.558), hold 0.073 func and 0.047 shift and capture, 20.85 mW; CI passed on a5d8957 in 11 min 28 s"
