@@ -1403,11 +1403,12 @@ The derivative ``difrx_m4`` serves a chip that needs a smaller receiver. It
 has the block's function, ports, clocks, modes and targets, with the
 reorder buffer in four 1024x32 two-port macros and an outline of its own. Its
 top module keeps the name ``difrx``, so that the testbench runs on it and a
-chip takes one or the other. ``ID`` reads 0xD1F0_0300 (full-layer revision
-0x03, metal revision 0x00). The block stays as released: main rebuilds the
-2.0 layout and the 2.1 ECO unchanged, and the derivative is built beside it
-under build/m4 (``make m4-TARGET`` runs a target of the Makefile with the
-derivative's settings, m4/config.mk, and its design file, m4/design.json).
+chip takes one or the other. In release 3.0 ``ID`` reads 0xD1F0_0300
+(full-layer revision 0x03, metal revision 0x00), and in release 5.0, laid
+out again with the slot link reset of section 14, 0xD1F0_0500. The
+derivative is built beside the block under build/m4 (``make m4-TARGET``
+runs a target of the Makefile with the derivative's settings, m4/config.mk,
+and its design file, m4/design.json).
 
 13.1 Memories
 -------------
@@ -1583,12 +1584,12 @@ The clocks, modes, windows and budgets of sections 4 and 8 hold unchanged,
 and the derivative uses the block's clock-tree settings and delay-line aims.
 The smaller die shortens the trees, and the delay lines make up the rest.
 The fill keeps clear of every net of the clock networks: a stage of the
-derivative's flow (flow/m4/clock_nets.tcl) marks each net that feeds a
+flow (flow/clock_nets.tcl) marks each net that feeds a
 clock net through a buffer, a delay cell, a multiplexer's data input or a
 clock gate as a clock net, in the DEF that the fill reads. That adds the
 scan clock's branches to both clock multiplexers, which the block's fill
 took for signal nets (section 12.1), and the ``scan_clk`` port's own net.
-The block's fill settings are unchanged.
+The block's fill uses the same stage from release 4.0 (section 14).
 
 13.6 Constraints and checks
 ---------------------------
@@ -1645,3 +1646,104 @@ below.
 
 The derivative meets every target of the work order, with TM2.c open
 under its 'tool:' row as for the block.
+
+14 Releases 4.0 and 5.0
+=======================
+
+Releases 4.0 (the block) and 5.0 (the derivative) lay out the same RTL
+again with one fix, in the reset of the slot link's ``clk_core`` side. The
+function, ports, registers, targets, outlines, floorplans, pins and
+footprints of releases 2.0 and 3.0 stay. ``ID`` reads 0xD1F0_0400 and
+0xD1F0_0500.
+
+14.1 Cause
+----------
+
+In releases 2.1 and 3.0 ``rst_mac_n`` cleared the ``clk_core`` side of the
+slot link asynchronously, through the reset pins of its synchronizer. The
+registers that ``rst_mac_n`` keeps (``owed_count``, the predictor's stage,
+the sample FIFO's write side, ``count_event`` and the recovery pair) read
+logic behind the link's registers, such as ``issue_taken``, and could take
+it inside their setup or hold window at the next ``clk_core`` edge. A
+split of one between ``owed_count`` and the predictor's answers stopped the
+stream until ``rst_core_n`` (design review, L1). The crossing entry of the
+sign-off configurations covered both resets with a reason that spoke of
+their release alone, so the crossing check did not list the assertion
+(run reset-1).
+
+14.2 Change
+-----------
+
+The changes are listed below.
+
+.. table::
+
+   ==============================  ============================================
+   Where                           Change
+   ==============================  ============================================
+   rtl/difrx_clkrst.sv             ``u_link_core_rst_sync`` samples
+                                   ``rst_mac_n`` and is cleared by
+                                   ``rst_core_n`` alone (section 4.3)
+   rtl/difrx_playout.sv            the ingress's event toggles are taken one
+                                   cycle late (section 4.3)
+   rtl/difrx_regs.sv, m4/          ``ID`` 0xD1F0_0400, and 0xD1F0_0500 for the
+                                   derivative
+   signoff/difrx.toml,             ``rst_core_n`` a reset, ``rst_mac_n`` a reset
+   signoff/difrx_m4.toml           into the ``clk_mac`` chain and a
+                                   synchronized input into the ``clk_core``
+                                   chain
+   flow/link_clear_arcs.tcl        the link registers' clear arcs timed in the
+                                   repairs after the tree, at global route and
+                                   in the functional ECO
+   flow/clock_nets.tcl             the block's fill keeps clear of the whole
+                                   clock networks, as the derivative's does
+   tests/bench/                    the link reset check in every bench run of
+   difrx_link_reset_check.sv       the make, with two bad copies
+   scripts/link_reset_timing.tcl   the clear-arc paths at both corners and the
+                                   order of arrivals from ``rst_mac_n``, on the
+                                   final layout, with the previous RTL as its
+                                   bad input
+   ==============================  ============================================
+
+The functional constraints keep their bound of one ``clk_mac`` period on
+both reset inputs, which now also bounds ``rst_mac_n`` into the ``clk_core``
+synchronizer. The timer leaves paths through a register's reset pin out by
+default. With the link's side cleared at an edge, the cleared state passes
+about 2 ns of reset tree and up to 4 ns of logic before the next edge, and
+on the first layout of the fix such paths missed by up to 0.321 ns at the
+slow corner (run flow-3). The flow times those arcs, and no others, since
+every other reset either clears all that it reaches or is only released.
+
+14.3 Measured result
+--------------------
+
+Both layouts were rebuilt from a clean clone in run signoff-17 and their
+fill measured in runs fill-10 and m4-fill-3. Their main figures against
+releases 2.1 and 3.0 are listed below.
+
+.. table::
+
+   ==============================  ============  ============  ============  ============
+   Figure                          difrx 2.1     difrx 4.0     difrx_m4 3.0  difrx_m4 5.0
+   ==============================  ============  ============  ============  ============
+   synthesized cells               35,105        35,008        34,841        34,771
+   setup, func, slow               0.631 ns      0.644 ns      0.676 ns      0.706 ns
+   hold, func, fast                0.078 ns      0.071 ns      0.063 ns      0.073 ns
+   hold, shift and capture, fast   0.101 ns      0.098 ns      0.103 ns      0.047 ns
+   link clear arcs, setup, slow    not timed     0.765 ns      not timed     0.814 ns
+   toggle order margin, fast       none needed   0.811 ns      none needed   0.694 ns
+   latency difference              0.416 ns      0.457 ns      0.381 ns      0.400 ns
+   with the fill                   0.451 ns      0.431 ns      0.368 ns      0.408 ns
+   hold with the fill, shift       0.114 ns      0.129 ns      0.101 ns      0.057 ns
+   power on the workload           21.996 mW     22.18 mW      20.65 mW      20.85 mW
+   ==============================  ============  ============  ============  ============
+
+Both layouts meet every target, with TM2.c open under its 'tool:' row as
+before. The block's latency difference keeps 0.043 ns of its limit, on a
+pair from a gated sample FIFO entry to the resampler, and the derivative's
+hold in shift and capture fell to 0.047 ns with the new placement's scan
+chains and repairs. With the fill, every clock sink of both levels stays
+inside its window, but the block's latest ``clk_mac`` sink, in a gated
+bank of the ingress, keeps 0.027 ns, under the aim of 0.1 ns, since the
+fill reaches a gate's output net that the tree builder left unbuffered
+(run fill-10).

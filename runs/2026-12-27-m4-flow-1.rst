@@ -1,6 +1,6 @@
-=========================================================================
+===========================================================================
 Run m4-flow-1: the derivative laid out again with the slot link reset (5.0)
-=========================================================================
+===========================================================================
 
 The derivative was rebuilt from synthesis with the same RTL change as the
 block (run flow-3): ``rst_mac_n`` sampled by the ``clk_core`` link

@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Run reset-1: the slot link reset seen by the checks before the fix
-=================================================================
+==================================================================
 
 ``rst_mac_n`` cleared the ``clk_core`` side of the slot link
 asynchronously, through ``link_port_rst_n`` and the reset pins of
