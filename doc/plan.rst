@@ -1743,7 +1743,6 @@ before. The block's latency difference keeps 0.043 ns of its limit, on a
 pair from a gated sample FIFO entry to the resampler, and the derivative's
 hold in shift and capture fell to 0.047 ns with the new placement's scan
 chains and repairs. With the fill, every clock sink of both levels stays
-inside its window, but the block's latest ``clk_mac`` sink, in a gated
-bank of the ingress, keeps 0.027 ns, under the aim of 0.1 ns, since the
-fill reaches a gate's output net that the tree builder left unbuffered
-(run fill-10).
+inside its window, but the block's latest ``clk_mac`` sink, behind a
+delay cell of the ECO's window repair, keeps 0.027 ns, under the aim of
+0.1 ns (run fill-10).

@@ -28,15 +28,17 @@ fill.
 
 Every clock sink stays inside its window, but not every one by the aim
 of 0.1 ns. With the fill grounded, the latest ``clk_mac`` sink,
-``u_ingress/malformed_holdoff[0]`` behind a register clock gate, arrives at
+``u_ingress/malformed_holdoff[0]``, arrives at
 2.673 ns, 0.027 ns inside the late edge (0.032 ns floating), and two sinks
 are under the aim. Without the fill the latest ``clk_mac`` sink was at
-2.528 ns. The clock-net stage marks every net that feeds a clock net, but
-not a gate's output net that the tree builder left unbuffered, so the fill
-reaches such a branch as a signal net. ``clk_core`` keeps 0.105 ns and the
-divided clocks more.
+2.528 ns. The sink hangs on the net ``clk_mac_window14219``, driven by a
+delay cell that the functional ECO added to the window repair, and that
+net and the delay cells' inputs are marked as clock nets in the DEF that
+the fill reads, so the cause of the sink's 0.145 ns of added delay was not
+found in this run. ``clk_core`` keeps 0.105 ns and the divided clocks
+more.
 
 The figures are estimates: Magic's extraction and the ratio method of the
-fill measurement on the sign-off corners' parasitics. Not done: marking
-the gates' output nets for the fill, which changes the GDS and needs a new
-sign-off run.
+fill measurement on the sign-off corners' parasitics. Not done: a search
+of the path to that sink with the fill's parasitics, and any change to the
+fill, which would change the GDS and need a new sign-off run.

@@ -77,5 +77,5 @@ reset-1,crossings,,,,,,,"before the fix, on the released block layout (final DEF
 flow-3,final,0.765,0.000,0.071,0,0,2017647,"release 4.0 of the block: first layout cabd94e8 missed by 0.321 ns through the link registers' clear arcs (slow); with those arcs timed in the flow's repairs, final DEF fd84f382 meets them (0.765 ns setup, 0.071 ns hold on the worst kept endpoints), toggle order margin 0.811 ns; latency difference 0.457 ns"
 m4-flow-1,final,0.813,0.000,0.073,0,0,1841735,"release 5.0 of the derivative, final DEF e0e6673f: link clear arcs met (0.814 ns setup, 0.073 ns hold on the worst kept endpoints), toggle order margin 0.694 ns; latency difference 0.400 ns"
 signoff-17,signoff,0.563,0.000,0.047,0,1,2017647,"whole run from a clean clone of a6d06c4 with --record, make -k -j2 signoff, 74 min 55 s, status 0: difrx (fd84f382) and difrx_m4 (e0e6673f) each SIGNOFF OPEN, 28 passed, drc open on TM2.c alone; every own check passed; figures of the block: setup 0.644 ns (recovery 0.563), hold 0.071 func and 0.098 shift and capture, 22.18 mW; of the derivative: setup 0.706 ns (recovery 0.558), hold 0.073 func and 0.047 shift and capture, 20.85 mW; CI passed on a5d8957 in 11 min 28 s"
-fill-10,fill,0.435,0.000,0.076,,,2017647,"fill of release 4.0 (final DEF fd84f382), clock-net stage for the first time on the block: +16.40% floating, +18.39% grounded; hold 0.076 func and 0.129 shift and capture; setup 0.435 grounded; latency difference 0.431 ns; latest clk_mac sink 0.027 ns inside its window, under the 0.1 ns aim (a gate's unbuffered output net takes fill)"
+fill-10,fill,0.435,0.000,0.076,,,2017647,"fill of release 4.0 (final DEF fd84f382), clock-net stage for the first time on the block: +16.40% floating, +18.39% grounded; hold 0.076 func and 0.129 shift and capture; setup 0.435 grounded; latency difference 0.431 ns; latest clk_mac sink 0.027 ns inside its window, under the 0.1 ns aim, cause not found"
 m4-fill-3,fill,0.366,0.000,0.057,,,1841735,"fill of release 5.0 (final DEF e0e6673f): +18.12% floating, +20.43% grounded; hold 0.085 func and 0.057 shift and capture; setup 0.366 grounded; every sink >= 0.101 ns inside its window; latency difference 0.408 ns"
