@@ -312,6 +312,30 @@ The derivative's divided clocks arrive about 0.3 ns after ``clk_core``
 of the derivative. The chip's own fill must keep out of the outline up to
 TopMetal1, and TopMetal2 over the block is the chip's, as for the block.
 
+1.9 Releases 4.0 and 5.0
+------------------------
+
+Releases 4.0 (the block) and 5.0 (the derivative) are new layouts with
+new masks, which take the places of 2.1 and 3.0 with the same outlines,
+signal pins, supply pins and footprints (``make check-footprint`` and
+``make m4-check-footprint``, run signoff-17). The chip sees the changes
+listed below, and takes the new views of each.
+
+.. table::
+
+   ======================  ==============================  ==============================
+   Item                    Releases 2.1 and 3.0            Releases 4.0 and 5.0
+   ======================  ==============================  ==============================
+   ``ID``                  0xD1F0_0201, 0xD1F0_0300        0xD1F0_0400, 0xD1F0_0500
+   ``rst_mac_n`` on the    cleared at once                 cleared at the second or third
+   playout's side of the                                   ``clk_core`` edge, so
+   slot link                                               ``clk_core`` must run while
+                                                           ``rst_mac_n`` is low
+   cells, placement,       as released                     laid out again from the RTL
+   scan chains and
+   spare cells
+   ======================  ==============================  ==============================
+
 2 Divider Sync
 ==============
 
