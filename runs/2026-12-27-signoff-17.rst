@@ -71,9 +71,9 @@ rose from 0.416 to 0.457 ns (run flow-3).
 CI
 ==
 
-``.ci/run`` passed on a clean clone of commit a5d8957 with an empty HOME
-in 11 min 28 s, with the two new bench cases (link_reset and
-link_ignored) in ``make bench-cases``.
+``.ci/run`` passed on clean clones with an empty HOME at commit a5d8957
+(11 min 28 s) and at commit 740b2b0 (10 min 48 s), with the two new bench
+cases (link_reset and link_ignored) in ``make bench-cases``.
 
 Not run
 =======
