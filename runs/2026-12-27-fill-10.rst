@@ -32,11 +32,12 @@ of 0.1 ns. With the fill grounded, the latest ``clk_mac`` sink,
 2.673 ns, 0.027 ns inside the late edge (0.032 ns floating), and two sinks
 are under the aim. Without the fill the latest ``clk_mac`` sink was at
 2.528 ns. The sink hangs on the net ``clk_mac_window14219``, driven by a
-delay cell that the functional ECO added to the window repair, and that
-net and the delay cells' inputs are marked as clock nets in the DEF that
-the fill reads, so the cause of the sink's 0.145 ns of added delay was not
-found in this run. ``clk_core`` keeps 0.105 ns and the divided clocks
-more.
+``sg13g2_buf_2`` that the functional ECO's window repair added, and that
+net is marked as a clock net in the DEF that the fill reads. Its
+capacitance still rises from 33.1 to 52.5 fF with the fill grounded, so
+the fill's keep-out does not hold the fill off it. The rest of the sink's
+0.145 ns of added delay was not traced. ``clk_core`` keeps 0.105 ns and
+the divided clocks more.
 
 The figures are estimates: Magic's extraction and the ratio method of the
 fill measurement on the sign-off corners' parasitics. Not done: a search
